@@ -1,0 +1,175 @@
+=========================
+Bermuda-L1D design review
+=========================
+
+The plan was reviewed before design work by engineers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets, clock and power plans, and the design's own hazards) and reported only
+faults they could show. Rows R1 to R10 are that review. Rows C1 to C6 come from a second review of
+the revised plan. Every fault is fixed in the specification (doc/plan.rst, doc/interface.rst).
+Later work that changes the architecture gets the same review.
+
+The last column says whether the covering test or run has shown the fix. Nothing has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - shown
+   * - R1
+     - high
+     - Way 2 holds line P under microtag 0x11 and way 6 holds Q under 0x22. A load reaches P
+       through an alias that hashes to 0x22 and misses, and the fill rewrites way 2 to 0x22
+       while way 6 keeps 0x22. The next 0x22 load matches two ways, enables two macros for one
+       port and gathers a mix of two lines. A later fill can then duplicate a physical line.
+     - A microtag write clears the valid bit of any other way of the set with the same
+       microtag. That line keeps its tag and state, so stores, probes and fills still find it.
+     - r1_alias, r1_two_lines_one_utag; the assertion in ``l1d_utag`` that a set never holds two
+       valid equal microtags; pipeline model (``make model``)
+     - pending run
+   * - R2
+     - high
+     - A store to a line in S waits for its upgrade, or a store hit is still in its
+       read-merge-write, while a load to the same chunk reads the old bytes as a hit. The store
+       port had no completion, so the LSU could not tell how long to forward the store.
+     - ``st_done`` pulses, in order, when a store's bytes are in the data macro. Loads see the
+       store from then on, and the LSU forwards it until then.
+     - r2_store_on_s, r2_store_on_m, r2_store_on_missing, with the LSU model forwarding until
+       ``st_done``
+     - pending run
+   * - R3
+     - high
+     - A store hits way 3 of set 5. Before its write, a fill takes way 3 as victim, evicts the line
+       without the store's bytes and writes a new line, which the store then corrupts. A probe
+       that invalidates the line in that window fails the same way.
+     - A store that has hit holds its set and way until its write is done. Fills, evictions and
+       probes of that set wait for it, at most three cycles.
+     - r3_store_fill_race, r3_store_probe_race; pipeline model
+     - pending run
+   * - R4
+     - high
+     - A load merges into fill buffer entry 1 as that fill completes. The wake for entry 1
+       leaves in cycle N+3 and the miss response naming it at N+4 or later, so the LSU waits for a
+       wake that has already gone and the core hangs.
+     - When an entry completes, every miss response naming it, in the pipeline or a response
+       queue, leaves as replay. A load that meets an entry already writing its line answers replay.
+     - r4_merge_at_completion with ``ldK_rsp_ready`` held low, and the watchdog; pipeline model
+     - pending run
+   * - R5
+     - high
+     - A copy loop leaves every victim dirty and every set's pseudo-LRU on the same way. Each fill
+       reads four dirty chunks and then writes four on one single-ported macro, so fills complete
+       every 8 cycles (0.125 against 0.25).
+     - The victim is chosen and reserved at allocation, pseudo-LRU picks among ways whose macro
+       has no fill or eviction pending, and a dirty victim is evicted during the L2 round trip,
+       so the fill only writes. The eviction buffer has 4 entries.
+     - ``test=workload``: dirty-victim phase, ``FIGURE fill_rate`` as the lower of the clean and
+       dirty phases
+     - pending run
+   * - R6
+     - high
+     - After ``rst_n`` alone in mid-traffic, the microtag bits clear but the tag macros still hold
+       line A in M. The first store after reset hits A without asking L2, and a probe answers with
+       stale data. At power-up the macros read X, so control outputs are unknown in a four-state
+       simulation.
+     - A 64-cycle sweep after the core reset writes state I with good parity into every tag row,
+       and the ports stay closed until it is done. Clock gates are held open during reset.
+     - ``test=reset_core`` (reset in mid-traffic, access in the first cycle after the sweep);
+       four-state reset simulation
+     - pending run
+   * - R7
+     - high
+     - L2 accepts a miss with ID 2, then ``rst_n`` alone is asserted. After reset the first new
+       miss gets ID 2, and the old fill's beats arrive with ID 2 and are written as the new line.
+       L2's credit count no longer matches the fill buffer.
+     - ``rst_n`` is the reset of the whole core domain, shared with the LSU and the L2 link. Both
+       sides drop what is outstanding, and fill credits restart at 4.
+     - ``test=reset_core``, which resets the LSU and L2 models with the block; message model
+     - pending run
+   * - R8
+     - high
+     - With every input registered, ``ldK_rsp_ready`` included, a port sends at most every other
+       cycle, and a 4-entry queue with a registered request ready gives 0.8 loads per port per
+       cycle. The load rate is then 1.0 to 1.6 against 2.0. The L2 ready inputs behave the same.
+     - Each response queue has 5 entries, counting its output register. The ready inputs drive
+       their output register's enable and credit count directly, which fits the 610 ps left
+       inside.
+     - ``test=workload``: ``FIGURE load_rate``; sign-off slack on the ready input paths
+     - pending run
+   * - R9
+     - high
+     - All 269 pins of the 256x128 macro lie on its west edge in R0 and in MX. With R0 and MX
+       only, two macros of each row face another macro's pinless edge with no channel, and 538
+       pins cannot be reached.
+     - The south row uses MY and R0 and the north row R180 and MX, so that each pair faces its
+       shared channel. The floorplan check holds these four orientations.
+     - floorplan check in CI; placement run (global-route overflow zero); routed run (every
+       macro pin reached)
+     - pending run
+   * - R10
+     - high
+     - The core is about 153 x 230 um. Two macro rows of 84 um leave a band of 62 um (about
+       8,500 um2 after the tag macros) for 7,500 um2 of logic, about 7,800 hold buffers on macro
+       inputs and the scan hold buffers. The band is 105 to 119% full while the strips beside the
+       rows hold nothing.
+     - The rows are centred. The west and east strips take the port registers, response queues,
+       store pipe and the fill, eviction and probe buffers. The macros are clocked about 60 ps
+       ahead of their driving flops instead of buffering hold.
+     - placement run (density map, global-route overflow); routed run (hold buffer count)
+     - pending run
+   * - C1
+     - high
+     - The way reserved for the fill of line B holds clean line A. A store to A hits, makes it M
+       and pulses ``st_done``. B's fill then overwrites the way and A's new data is lost.
+     - Every victim, clean or dirty, is invalidated when its way is reserved, before its data is
+       read and after any store that already holds the set. Reserved ways are excluded from later
+       victim choices.
+     - c1_store_to_reserved_victim; pipeline model
+     - pending run
+   * - C2
+     - high
+     - A miss on a line that is still in the eviction buffer fetches stale data from L2.
+     - The miss request is held until the eviction's last beat has been accepted, and L2 handles
+       that eviction before any request it accepts later.
+     - c2_miss_against_eviction; message model
+     - pending run
+   * - C3
+     - high
+     - A store miss on a line whose load fill is pending installs a second copy of the line or
+       writes it without ownership.
+     - The store miss waits for that fill buffer entry to complete, then repeats its tag lookup
+       before it asks for ownership.
+     - c3_store_miss_on_pending_fill; message and pipeline models
+     - pending run
+   * - C4
+     - high
+     - Micro-DTLB entries cannot be invalidated, so loads keep using old translations after the
+       page tables change.
+     - ``tlb_inv_valid`` and ``tlb_inv_ready``: the block clears every entry, discards a refill
+       requested earlier, and acknowledges once no load in the pipeline can use an old
+       translation.
+     - c4_tlb_invalidate
+     - pending run
+   * - C5
+     - medium
+     - A tag parity error has no defined outcome, and a bad tag can send dirty data to the wrong
+       address.
+     - One rule for every tag reader: a way with bad parity never matches and is never evicted. It
+       is logged (uncorrectable when it may have been dirty) and invalidated, and the access is
+       treated as a miss.
+     - c5_tag_parity
+     - pending run
+   * - C6
+     - high
+     - The end of store forwarding is undefined for loads already in flight when ``st_done``
+       pulses, so such a load can return old bytes that nothing forwards.
+     - The boundary is set by load acceptance. The LSU forwards to every younger load accepted
+       before the ``st_done`` cycle, however late its response, and loads accepted in that cycle
+       or later read the new bytes.
+     - c6_forward_boundary
+     - pending run

@@ -1,0 +1,939 @@
+=========================
+Bermuda-L1D interface
+=========================
+
+Bermuda-L1D is a 32 KB, 8-way L1 data cache with 64 sets of 64-byte lines and a 48-bit physical
+address. The load-store unit (LSU) sits on the west edge, L2 on the east edge, and the L2 TLB,
+the register port and scan on the north edge. Loads carry a linear address. The cache steers each
+load to one way by an 8-bit microtag of that address and confirms the way with the physical tag
+one cycle later. Stores carry a physical address and are written by read-merge-write.
+
+This document states what is seen at the ports and registers. The floorplan, clocking and the
+internal organisation are in the plan (doc/plan.rst).
+
+
+Conventions
+===========
+
+Handshakes
+----------
+
+Every channel except the wake, the fill, the fill credit, ``st_done`` and the register port is a
+valid/ready channel. A transfer takes place in a cycle in which valid and ready are both high at
+the rising edge of the channel's clock. Once valid is high, it stays high with a stable payload
+until the transfer. A sender must not wait for ready before it raises valid, and ready can be
+high without valid. Pulse outputs (``ld_wake_valid``, ``st_done``, ``l2_fill_credit``) mean one
+event for each cycle in which they are high.
+
+Every output comes from a register. Every input goes to a register before any logic, except the
+ready inputs (``ld0_rsp_ready``, ``ld1_rsp_ready``, ``l2_req_ready``, ``l2_evict_ready``,
+``l2_prsp_ready``, ``tlb_req_ready``), which drive the enable of their output register directly.
+
+Clocks
+------
+
+``clk`` (1176 ps) clocks every ``ld*``, ``st_*``, ``l2_*`` and ``tlb_*`` port. ``rp_clk``
+(5.0 ns) clocks the ``rp_*`` ports and is asynchronous to ``clk``. The resets ``rst_n`` and
+``rp_rst_n`` are active low and may be asserted at any time.
+
+Addresses and encodings
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - bits
+   * - line offset, chunk
+     - address bits 5:0, chunk (16 bytes) = bits 5:4
+   * - set index
+     - bits 11:6, taken from the linear address for loads (it needs no translation)
+   * - physical tag, page number
+     - physical bits 47:12 (36 bits), equal to the micro-DTLB's ``ppn``
+   * - linear page number
+     - linear bits 47:12 (``vpn``)
+   * - microtag
+     - ``la[19:12] ^ la[27:20]``
+   * - coherence state
+     - I = 0, S = 1, E = 2, M = 3 (tag macros and ``l2_fill_state``)
+
+
+Ports
+=====
+
+Width is in bits. "clk" and "rp_clk" name the clock at whose rising edge the port is sampled or
+changes.
+
+Load ports (west, K = 0 or 1)
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 7 8 53
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ldK_req_valid``
+     - in
+     - 1
+     - clk
+     - load request valid
+   * - ``ldK_req_ready``
+     - out
+     - 1
+     - clk
+     - the port accepts a load
+   * - ``ldK_req_addr``
+     - in
+     - 48
+     - clk
+     - linear byte address
+   * - ``ldK_req_size``
+     - in
+     - 3
+     - clk
+     - log2 of the byte count, 0 (1 byte) to 4 (16 bytes), and 5 to 7 act as 4
+   * - ``ldK_req_id``
+     - in
+     - 7
+     - clk
+     - LSU tag, echoed in the response
+   * - ``ldK_rsp_valid``
+     - out
+     - 1
+     - clk
+     - response valid
+   * - ``ldK_rsp_ready``
+     - in
+     - 1
+     - clk
+     - the LSU takes the response
+   * - ``ldK_rsp_data``
+     - out
+     - 128
+     - clk
+     - load data, meaningful only on a hit
+   * - ``ldK_rsp_hit``
+     - out
+     - 1
+     - clk
+     - verdict hit
+   * - ``ldK_rsp_replay``
+     - out
+     - 1
+     - clk
+     - verdict replay
+   * - ``ldK_rsp_id``
+     - out
+     - 7
+     - clk
+     - the request's ``ldK_req_id``
+   * - ``ldK_rsp_fbid``
+     - out
+     - 2
+     - clk
+     - fill buffer entry that a miss waits for, meaningful only on a miss
+
+Wake and store ports (west)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 7 8 53
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``ld_wake_valid``
+     - out
+     - 1
+     - clk
+     - pulse: a fill buffer entry has completed
+   * - ``ld_wake_fbid``
+     - out
+     - 2
+     - clk
+     - the completed entry
+   * - ``st_valid``
+     - in
+     - 1
+     - clk
+     - store request valid
+   * - ``st_ready``
+     - out
+     - 1
+     - clk
+     - the port accepts a store
+   * - ``st_addr``
+     - in
+     - 48
+     - clk
+     - physical address, bits 47:4 used
+   * - ``st_data``
+     - in
+     - 128
+     - clk
+     - store data, byte i in bits 8i+7:8i
+   * - ``st_be``
+     - in
+     - 16
+     - clk
+     - byte enables, bit i enables byte i of the chunk
+   * - ``st_done``
+     - out
+     - 1
+     - clk
+     - pulse: the oldest incomplete store has its bytes in the cache
+
+L2 ports (east)
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 7 8 53
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - clk
+     - miss request valid
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - clk
+     - L2 accepts the request
+   * - ``l2_req_addr``
+     - out
+     - 42
+     - clk
+     - physical line address, bits 47:6
+   * - ``l2_req_type``
+     - out
+     - 2
+     - clk
+     - 0 GetS, 1 GetM, 2 Upgrade (3 is never sent)
+   * - ``l2_req_id``
+     - out
+     - 2
+     - clk
+     - fill buffer entry
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - clk
+     - fill beat valid (no ready: every beat is taken)
+   * - ``l2_fill_id``
+     - in
+     - 2
+     - clk
+     - entry that the fill answers
+   * - ``l2_fill_state``
+     - in
+     - 2
+     - clk
+     - state granted, constant over the line
+   * - ``l2_fill_data``
+     - in
+     - 128
+     - clk
+     - one chunk, chunks 0 to 3 in order
+   * - ``l2_fill_credit``
+     - out
+     - 1
+     - clk
+     - pulse: one fill credit returned
+   * - ``l2_evict_valid``
+     - out
+     - 1
+     - clk
+     - eviction beat valid
+   * - ``l2_evict_ready``
+     - in
+     - 1
+     - clk
+     - L2 accepts the beat
+   * - ``l2_evict_addr``
+     - out
+     - 42
+     - clk
+     - physical line address, constant over the line
+   * - ``l2_evict_data``
+     - out
+     - 128
+     - clk
+     - one chunk, chunks 0 to 3 in order
+   * - ``l2_evict_last``
+     - out
+     - 1
+     - clk
+     - fourth beat
+   * - ``l2_probe_valid``
+     - in
+     - 1
+     - clk
+     - probe valid
+   * - ``l2_probe_ready``
+     - out
+     - 1
+     - clk
+     - the block accepts the probe
+   * - ``l2_probe_addr``
+     - in
+     - 42
+     - clk
+     - physical line address
+   * - ``l2_probe_type``
+     - in
+     - 2
+     - clk
+     - 0 invalidate, 1 downgrade (2 and 3 must not be sent)
+   * - ``l2_prsp_valid``
+     - out
+     - 1
+     - clk
+     - probe response beat valid
+   * - ``l2_prsp_ready``
+     - in
+     - 1
+     - clk
+     - L2 accepts the beat
+   * - ``l2_prsp_hit``
+     - out
+     - 1
+     - clk
+     - the line was present, constant over the response
+   * - ``l2_prsp_dirty``
+     - out
+     - 1
+     - clk
+     - the line was in M and data follows, constant over the response
+   * - ``l2_prsp_data``
+     - out
+     - 128
+     - clk
+     - one chunk when dirty, zero otherwise
+   * - ``l2_prsp_last``
+     - out
+     - 1
+     - clk
+     - last beat of the response
+
+TLB ports (north)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 7 8 53
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``tlb_req_valid``
+     - out
+     - 1
+     - clk
+     - refill request valid
+   * - ``tlb_req_ready``
+     - in
+     - 1
+     - clk
+     - the L2 TLB accepts the request
+   * - ``tlb_req_vpn``
+     - out
+     - 36
+     - clk
+     - linear page number that missed
+   * - ``tlb_fill_valid``
+     - in
+     - 1
+     - clk
+     - refill valid
+   * - ``tlb_fill_ready``
+     - out
+     - 1
+     - clk
+     - the block accepts the refill
+   * - ``tlb_fill_vpn``
+     - in
+     - 36
+     - clk
+     - linear page number
+   * - ``tlb_fill_ppn``
+     - in
+     - 36
+     - clk
+     - physical page number
+   * - ``tlb_inv_valid``
+     - in
+     - 1
+     - clk
+     - request to invalidate every micro-DTLB entry
+   * - ``tlb_inv_ready``
+     - out
+     - 1
+     - clk
+     - acknowledge, high only in the transfer cycle
+
+Register port, clocks, resets and test (north)
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 7 8 53
+
+   * - name
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1176 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``rp_clk``
+     - in
+     - 1
+     -
+     - register port clock, 5.0 ns, asynchronous to ``clk``
+   * - ``rp_rst_n``
+     - in
+     - 1
+     - async
+     - register port domain reset, active low
+   * - ``rp_req``
+     - in
+     - 1
+     - rp_clk
+     - four-phase request
+   * - ``rp_ack``
+     - out
+     - 1
+     - rp_clk
+     - four-phase acknowledge
+   * - ``rp_write``
+     - in
+     - 1
+     - rp_clk
+     - 1 write, 0 read
+   * - ``rp_addr``
+     - in
+     - 4
+     - rp_clk
+     - register address
+   * - ``rp_wdata``
+     - in
+     - 32
+     - rp_clk
+     - write data
+   * - ``rp_rdata``
+     - out
+     - 32
+     - rp_clk
+     - read data, stable while ``rp_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - holds every clock gate open and gives ``rst_n`` and ``rp_rst_n`` direct control, 0 in
+       functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - clk, rp_clk
+     - chain inputs, bit 15 on ``rp_clk`` and bits 14:0 on ``clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - clk, rp_clk
+     - chain outputs, as ``scan_in``
+
+
+Loads
+=====
+
+Request and response data
+-------------------------
+
+A load names a linear address and a size. The set index is ``ldK_req_addr[11:6]`` and the chunk
+is ``ldK_req_addr[5:4]``. Byte i of ``ldK_rsp_data`` (for i below 2^size) is byte
+((addr[3:0] + i) mod 16) of the 16-byte chunk that holds the address, and bytes from 2^size up
+are zero. An aligned access is therefore right-justified and zero-extended. An access that would
+cross the chunk wraps around inside it, so the LSU splits such accesses.
+
+Verdicts
+--------
+
+Every response carries one verdict. ``hit`` and ``replay`` are never both 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - verdict
+     - hit, replay
+     - the LSU
+   * - hit
+     - 1, 0
+     - takes ``ldK_rsp_data``
+   * - replay
+     - 0, 1
+     - reissues the load whenever it likes
+   * - miss
+     - 0, 0
+     - reissues the load after ``ld_wake_valid`` names ``ldK_rsp_fbid``
+
+The verdict is decided by the first rule below that applies.
+
+1. Replay when the micro-DTLB has no entry for the page. The block also raises a refill request
+   for the page unless a refill is outstanding.
+2. Replay when the load's microtag matches a valid microtag of the set and the predicted way's
+   data macro or tag macros are not granted to it. This happens when both ports predict the same
+   way in one cycle (port 1 loses), or when a probe, fill, eviction or store takes the macro in
+   that cycle.
+3. Hit when the microtag matches, the predicted way's tag equals the page number from the
+   micro-DTLB, its state is not I and both of its tag words have good parity.
+4. Otherwise the load has missed, and the physical line {``ppn``, set} is looked up in the fill
+   buffer:
+
+   a. Replay when an entry for the line is already writing its line into the cache.
+   b. Miss naming that entry when an entry for the line exists (the load merges into it).
+   c. Replay when all four entries are in use.
+   d. Miss naming a newly allocated entry otherwise.
+
+When the base revision sees both ports predict the same way in one cycle, port 0 always wins.
+The ECO revision adds one priority flop. It resets to port 0, and the other port gets priority
+after every cycle in which both ports predicted the same way.
+
+Acceptance, ordering and latency
+--------------------------------
+
+Each port answers every load it accepted with one response, in the order of acceptance. There
+is no order between the two ports. The latency is given under Latency without contention.
+``ldK_req_ready`` falls only while the
+port's response queue could not hold the answers of every load in flight, while the block is in
+reset or sweeping its tags (see Resets), and while a TLB invalidate is in progress. With
+``ldK_rsp_ready`` held high and no reset or invalidate, both ports accept a load in every cycle.
+
+Wake and conversion of misses to replays
+----------------------------------------
+
+``ld_wake_valid`` pulses once, with the entry in ``ld_wake_fbid``, for every fill buffer entry that
+completes, whether a load, a store or both allocated it. After the pulse the entry can be
+allocated again. When an entry completes, every miss response naming it that has not yet left the
+block leaves as replay instead.
+
+The rule to check is this. Every miss response naming entry F that is transferred in cycle t is
+followed by a wake for F in a cycle later than t. A wake can come without any miss response
+naming it.
+
+
+Stores
+======
+
+The store address is physical. ``st_addr[11:6]`` is the set, ``st_addr[5:4]`` the chunk, and
+``st_addr[3:0]`` are ignored because ``st_be`` gives the bytes. The block accepts at most one
+store every two cycles, so ``st_ready`` is low in the cycle after every store transfer.
+
+Stores complete in the order of acceptance. ``st_done`` pulses once for every accepted store,
+when its bytes are in the data macro, and carries no ID. A store with ``st_be`` = 0 is
+handled like any other store and also pulses ``st_done``.
+
+* Hit on a line in E or M: the chunk is read, merged with the enabled bytes and written back, and
+  the line becomes M.
+* Line in S, or absent: the store waits in the single-entry store miss buffer and a request goes to
+  L2 (Upgrade for a line in S, GetM for an absent line). ``st_ready`` stays low until this store
+  has completed. The fill merges the store's bytes into the line, installs it in M, and then
+  ``st_done`` pulses.
+
+The LSU forwards a store's data to younger loads. It must forward to every load that the block
+accepted before the cycle in which that store's ``st_done`` pulses, however late that load's
+response is. A load accepted in the ``st_done`` cycle or later reads the new bytes from the cache.
+For loads that the LSU covers by forwarding, the block may return the old or the new bytes.
+
+
+Victims, fills and microtags
+============================
+
+A fill buffer entry is allocated by a load miss or a store miss. The allocation reads the tags of
+all eight ways of the set. For a load it chooses a way in this order:
+
+1. The way that holds the same physical line under another microtag, or with its microtag
+   invalid. Only the microtag is rewritten, data and state are kept, no L2 request is made, and
+   the entry completes at once with a wake (``mispredict_alias`` counts it).
+2. The way whose valid microtag equals the new one.
+3. An invalid way.
+4. Pseudo-LRU among ways that no other entry has reserved and whose data macro has no fill or
+   eviction pending.
+
+For a store miss the victim is the way that holds the line in S (Upgrade), and otherwise it is
+chosen by steps 3 and 4. The testbench treats the pseudo-LRU choice as free among the allowed
+ways.
+
+Every victim, clean or dirty, is invalidated (state I, microtag invalid) when its way is reserved,
+before its data is read and after any store that holds the set has written. A dirty victim's four
+chunks are then sent east as an eviction, and a clean victim is dropped without a message. A
+reserved way is excluded from later victim choices until its fill completes.
+
+Whenever a microtag is written into a way, the same write clears the microtag valid bit of any
+other way of the set with that microtag. That line keeps its tag and state, so stores, probes and
+fills still find it, but loads can no longer reach it. A set never holds two valid equal
+microtags.
+
+A store carries no linear address, so an entry allocated by a store miss has no microtag and
+installs its line with the microtag invalid. The first load to that line misses once, and step 1
+rewrites the microtag without an L2 request.
+
+A probe that invalidates a line also clears its microtag valid bit.
+
+Tag parity
+----------
+
+Each tag word holds two parity bits. Bit 0 is the XOR of the word's even-numbered data bits and bit
+1 the XOR of its odd-numbered data bits, so a word of all zeros is good. One rule applies to every
+tag reader. A way with bad parity never matches and is never written back to L2.
+
+* A load whose predicted way has bad parity answers miss by rule 4 and allocates an entry in the
+  usual way.
+* A lookup of all eight ways (fill allocation, probe, store) that finds a way with bad parity
+  counts it in the parity counter, logs it in the error log, writes the way to I with good parity
+  (microtag invalid) and treats it as invalid. The access then proceeds as a miss for that way.
+* The log's uncorrectable bit is set when the way might have been in M, that is when the state
+  bits read M or the bad word is the high word that holds them.
+* A single bad way is counted once. When several ways of one set are bad in one lookup, every one
+  of them is invalidated, the counter grows by at least one, and the log takes the lowest way.
+
+
+L2 link
+=======
+
+Requests
+--------
+
+A request carries the physical line address, a type and the fill buffer entry as its ID. GetS
+(0) is sent for a load miss, GetM (1) for a store to an absent line and Upgrade (2) for a store to
+a line in S. At most four requests are outstanding, one for each entry, and an ID is not used
+again until the fill for it has arrived. The request for a line that is still in the eviction
+buffer is held until that eviction's last beat has been accepted.
+
+Fills and credits
+-----------------
+
+L2 answers every request with one fill of four beats, chunks 0 to 3 in order, on any cycles.
+``l2_fill_id`` and ``l2_fill_state`` stay constant over the line, and the beats of two fills are
+never interleaved. A GetS fill carries S or E. GetM and Upgrade fills carry M and the whole line.
+The block takes a beat in every cycle in which ``l2_fill_valid`` is high.
+
+L2 keeps a credit count, which is 4 after reset. It spends one credit when it sends the first beat
+of a fill and can start a fill only while it holds a credit. The block pulses ``l2_fill_credit``
+once each time it frees an entry that has received a fill. An entry that completes without an L2
+request (victim rule 1) returns no credit.
+
+Evictions
+---------
+
+Only dirty lines are evicted, in four beats, chunks 0 to 3 in order, with ``l2_evict_last`` on the
+fourth. L2 must complete the handling of an eviction whose last beat it has accepted before any
+request that it accepts later. ``l2_evict_ready`` must never wait for a probe to be accepted or
+answered.
+
+Probes
+------
+
+An invalidate probe leaves the line in I. A downgrade probe leaves a line in E or M in S, and a
+line in S unchanged. The block answers every probe with one response, in probe order.
+``l2_prsp_hit`` is 1 when the line was present (S, E or M). ``l2_prsp_dirty`` is 1 when it was in
+M, and the response is then four beats with chunks 0 to 3 and ``l2_prsp_last`` on the fourth.
+Otherwise the response is one beat with ``l2_prsp_last`` = 1 and zero data. Dirty data includes
+every store whose ``st_done`` has pulsed.
+
+Once L2 has sent the first beat of a fill, it must send the other three without waiting for a
+probe response. ``l2_probe_ready`` is low while the two-entry probe buffer is full.
+
+
+Micro-DTLB refill and invalidate
+================================
+
+The micro-DTLB holds ``DTLB_ENTRIES`` entries (16 in this revision) of 4 KB pages, fully
+associative, with round-robin replacement. A load that misses answers replay and raises
+``tlb_req_valid`` with its page unless a refill is outstanding. If both ports miss in one cycle,
+the request carries one of the two pages. After a ``tlb_req`` transfer the block sends no other
+request until the ``tlb_fill`` transfer, and every request gets one fill. A fill whose page is
+already present overwrites that entry. ``tlb_fill_ready`` is high whenever the block is out of
+reset and the tag sweep is done.
+
+A load accepted two or more cycles after a ``tlb_fill`` transfer sees the new entry. A load accepted
+earlier may see it or not.
+
+``tlb_inv_valid`` asks the block to invalidate every entry. The block stops accepting loads,
+clears every entry, marks an outstanding refill so that its fill is taken and discarded, and
+waits until no load in the pipeline can use an old translation. It then raises ``tlb_inv_ready``
+for one cycle, which is the transfer. A load accepted in the transfer cycle or later uses only
+translations filled after the transfer. A load accepted before it may have used an old one.
+
+
+Register port
+=============
+
+The register port is a four-phase handshake on ``rp_clk``.
+
+1. The requester raises ``rp_req`` with ``rp_write``, ``rp_addr`` and ``rp_wdata`` stable.
+2. The block performs the access and raises ``rp_ack``. On a read ``rp_rdata`` is valid from the
+   cycle ``rp_ack`` rises and stays stable until ``rp_ack`` falls.
+3. The requester drops ``rp_req``.
+4. The block drops ``rp_ack``.
+
+``rp_ack`` never rises while ``rp_req`` is low and never falls while ``rp_req`` is high. The
+request crosses into ``clk`` through a two-flop synchronizer, the core performs the access and
+captures read data into a holding register, and the acknowledge crosses back through a two-flop
+synchronizer. On a write, ``rp_rdata`` has no meaning.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 7 7 12 47
+
+   * - address
+     - name
+     - bits
+     - reset
+     - access
+     - meaning
+   * - 0
+     - ``mispredict_tag``
+     - 31:0
+     - 0
+     - read, write
+     - loads whose microtag matched, whose micro-DTLB lookup hit and whose macro was granted, but
+       whose predicted way did not confirm the hit (verdict rule 4)
+   * - 1
+     - ``mispredict_alias``
+     - 31:0
+     - 0
+     - read, write
+     - fill allocations that found the line under another microtag (victim rule 1)
+   * - 2
+     - ``parity_errors``
+     - 31:0
+     - 0
+     - read, write
+     - tag parity errors, counted as under Tag parity
+   * - 3
+     - ``error_log``
+     - 31:0
+     - 0
+     - read, write
+     - first tag parity error, fields below
+   * - 4 to 15
+     - reserved
+     - 31:0
+     - 0
+     - read zero
+     - writes are ignored
+
+The registers are in the ``clk`` domain and are cleared by the core reset only. A write stores all
+32 bits of ``rp_wdata``, so writing 0 clears a register. A write and an event in the same ``clk``
+cycle leave the written value. Counters stop at all ones. A load counted in ``mispredict_tag`` is
+counted whether its miss response leaves as miss or is later turned into replay.
+
+The error log captures an error only while its bit 31 is 0, so it keeps the first error until
+software clears it. A captured error has the fields below and zero in every other bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bits
+     - field
+     - meaning
+   * - 31
+     - valid
+     - an error is logged
+   * - 30
+     - uncorrectable
+     - the way might have been in M
+   * - 15:10
+     - set
+     - set index
+   * - 9:7
+     - way
+     - way
+   * - 6
+     - macro
+     - 0 low tag word (tag bits 18:0), 1 high tag word (tag bits 35:19 and state). When both
+       words of the way are bad, the high word.
+   * - 5:4
+     - syndrome
+     - bit 4 set when parity bit 0 failed, bit 5 set when parity bit 1 failed
+
+
+Test ports
+==========
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. ``test_mode`` holds every clock gate open
+and lets ``rst_n`` and ``rp_rst_n`` reach the registers without their synchronizers. The chains
+are inserted during layout, so in the RTL ``scan_in`` and ``scan_en`` drive nothing and
+``scan_out`` is 0. In the layout there are 16 chains. Chains 0 to 14 hold the ``clk`` flops and
+chain 15 the ``rp_clk`` flops. Shift runs at 10 ns on both clocks with ``scan_en`` and
+``test_mode`` at 1.
+
+
+Resets
+======
+
+Each reset is synchronized in its own domain, so it reaches the logic two or three cycles of
+that domain's clock after it falls, and leaves it the same time after it rises. A reset must stay
+low for at least four cycles of its clock. The LSU, L2 and the L2 TLB share ``rst_n``. While
+``rst_n`` is low they hold their valid and ready outputs low and ignore the block's outputs.
+
+While a domain is in reset, and in the core domain until the tag sweep is done, every port of that
+domain refuses transfers and sends nothing. ``ldK_req_ready``, ``st_ready``, ``l2_probe_ready``,
+``tlb_fill_ready``, ``tlb_inv_ready`` and ``rp_ack`` are low, as are ``ldK_rsp_valid``,
+``l2_req_valid``, ``l2_evict_valid``, ``l2_prsp_valid``, ``tlb_req_valid``, ``ld_wake_valid``,
+``st_done`` and ``l2_fill_credit``.
+
+Core reset alone (``rst_n``)
+   Every piece of cache state is cleared: microtag valid bits, micro-DTLB, pseudo-LRU, every
+   buffer, the counters and the error log. After the synchronized reset ends, a sweep of 64 cycles
+   writes state I with good parity into every row of the tag macros. The west, east and TLB ports
+   drop everything outstanding on both sides, and L2's fill credits restart at 4. The testbench
+   waits for ``ldK_req_ready`` or ``st_ready`` to rise and makes its first access in the first
+   cycle in which it is high. The register port holds ``rp_ack`` low for a request that has not
+   yet been acknowledged, and completes it normally after the sweep.
+
+Register port reset alone (``rp_rst_n``)
+   Only the ``rp_clk`` side of the handshake is cleared, and ``rp_ack`` is low. Counters and the
+   error log are kept. A request in flight is lost, and the requester must hold
+   ``rp_req`` low while ``rp_rst_n`` is low.
+
+
+Requests that meet
+==================
+
+The table gives the outcome wherever two requests meet on one address or resource. Where it says
+the order is free, the testbench must accept either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - two loads predict one way in one cycle
+     - one answers replay by verdict rule 2. Two loads on different ways proceed together.
+   * - load and store on one chunk
+     - the forwarding boundary of the Stores section decides which bytes a load may return
+   * - load and the fill of its line
+     - the load merges (miss naming the entry) until the entry starts writing its line, and answers
+       replay from then until the entry has completed
+   * - load and a fill, eviction or probe on its way's macro
+     - the other request takes the macro and the load answers replay
+   * - load and a probe of its line
+     - the order is free. The load hits with the data before the probe, or answers miss or replay.
+   * - store and fill in one set
+     - a store that has hit holds its set and way until its write is done. The fill's victim
+       choice and write wait for it (at most three cycles).
+   * - store and probe of one line
+     - the probe is ordered before the store's tag lookup or after its write, never between.
+       Before, the store sees the probed state. After, dirty data includes the store's bytes.
+   * - store miss and probe of one line
+     - no interaction. The probe answers from the tags, and the store gets its line through its
+       own fill.
+   * - probe and eviction of one line
+     - the probe waits until the eviction's last beat has been accepted, then answers miss
+   * - probe and fill of one line
+     - before the fill's first beat the probe answers from the tags without waiting. After the
+       first beat it waits until the line is written and acts on the installed line.
+   * - two fills in one set
+     - each entry reserves its own way, and a reserved way is never chosen again until its fill
+       completes
+   * - two fills with one microtag in one set
+     - the fill that writes last keeps the valid microtag. The other line keeps its tag and state
+       but loads cannot reach it until a miss rewrites its microtag by victim rule 1.
+   * - aliased loads (one line, two microtags)
+     - the order is free. Each miss moves the microtag to its own alias by victim rule 1 without
+       an L2 request, and the other alias then misses once.
+   * - TLB refill and lookups
+     - as under Micro-DTLB refill and invalidate
+   * - TLB invalidate and loads
+     - as under Micro-DTLB refill and invalidate
+   * - miss against a line in the eviction buffer
+     - the entry is allocated and the load answers miss. The L2 request is held as under
+       Requests.
+   * - store miss against a pending load fill of its line
+     - the store waits for that entry to complete, then repeats its tag lookup before it asks L2
+       for ownership
+   * - victim reserved while a store holds its line
+     - the reservation waits for the store's write and then invalidates the line, which is now
+       dirty and is evicted with the store's bytes
+   * - store to a line whose way is already reserved
+     - the line was invalidated at the reservation, so the store misses and asks L2 for the line
+   * - register access during a core reset
+     - a request that is not yet acknowledged completes after the sweep, on the state after reset.
+       For a write acknowledged just before the reset, the order is free. The reset may clear the
+       written value, or the write is applied again after the sweep because ``rp_req`` was still
+       high.
+   * - register write and counter event in one cycle
+     - the written value is kept
+
+
+Latency without contention
+==========================
+
+Only the load latency is exact. The other figures are upper bounds for the testbench's watchdogs
+and hold when nothing else uses the resources involved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - from
+     - to
+   * - load accepted in cycle N
+     - response valid in cycle N+4 (the requirement is data within 5 and the verdict within 6)
+   * - load that misses accepted in cycle N
+     - ``l2_req_valid`` by cycle N+8
+   * - load that misses the micro-DTLB accepted in cycle N
+     - ``tlb_req_valid`` by cycle N+6
+   * - store that hits accepted in cycle N
+     - ``st_done`` by cycle N+8
+   * - last beat of a fill in cycle N
+     - ``ld_wake_valid`` by cycle N+6, ``st_done`` for a waiting store by N+8
+   * - probe accepted in cycle N
+     - first response beat valid by cycle N+8
+   * - ``rst_n`` rises
+     - ports ready within 72 ``clk`` cycles
+   * - ``rp_req`` rises or falls, with the core out of reset and the sweep done
+     - ``rp_ack`` follows within 6 ``rp_clk`` plus 6 ``clk`` cycles
+
+Throughput on conflict-free traffic is two loads per cycle, one store every two cycles, and one
+line fill every four cycles, dirty victims included.
+
+
+Protocol model findings
+=======================
+
+The findings of the L2 message model and of the pipeline model, and the choices their writer had
+to make, are recorded in this section.

@@ -1,0 +1,564 @@
+=================
+Bermuda-L1D plan
+=================
+
+Bermuda-L1D is the 32 KB, 8-way, way-predicted L1 data cache of one server core. It has 64 sets
+of 64-byte lines and a 48-bit physical address, and is implemented flat on ASAP7 at 850 MHz
+(1176 ps), with about 50,000 cells and 24 SRAM macros. A load is steered to a single way by an
+8-bit microtag of its linear address, so it reads one data macro and the two tag macros of that
+way. The micro-DTLB translates the page in the same cycle, and the predicted way's physical tag
+confirms the hit one cycle later. Loads and stores come from the load-store unit (LSU) on the west
+edge, and misses, fills, evictions and probes go to L2 on the east edge.
+
+What the ports and registers do is specified in doc/interface.rst. This document holds the
+organisation, floorplan and clocking. Figures that rest on the SRAMs' typical-only timing views
+or on their abstracts are marked as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - name
+   * - top module, sign-off level
+     - ``bermuda_l1d``, one flat level
+   * - ECO sign-off configuration
+     - ``bermuda_l1d_eco``
+   * - core clock and reset
+     - ``clk`` (1176 ps), ``rst_n``
+   * - register port clock and reset
+     - ``rp_clk`` (5.0 ns, asynchronous to ``clk``), ``rp_rst_n``
+   * - modes
+     - ``func`` and ``shift`` (both clocks at 10 ns)
+   * - sizing parameter
+     - ``DTLB_ENTRIES``: 16 planned, 8 to 32 accepted after trial synthesis
+
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - cycle
+     - stage
+     - work
+   * - N
+     - request
+     - the load is accepted and its address, size and ID are registered at the west edge. The set
+       index is decoded and the microtag hash is formed here where that helps the next stage.
+   * - N+1
+     - U
+     - read of the set's eight microtags on the port's read port, compare, same-way arbitration
+       between the ports, enable and address of one data macro and its two tag macros.
+       Micro-DTLB lookup on both ports.
+   * - N+2
+     - M
+     - data macro read, 8:1 gather of each port's granted way into a result register in the central
+       band, tag compare against the micro-DTLB page number, parity check
+   * - N+3
+     - R
+     - result carried to the response queue at the west edge, verdict formed, fill buffer lookup
+   * - N+4
+     - out
+     - response from the output register of the queue
+
+The U stage is one cycle by architecture, since a stage there would add a cycle to every load.
+Nothing may be added to it. Its path runs from the central microtag flops to ``ce_in`` and
+``addr_in`` of eight data macros spread across the block.
+
+Stores read the tags of all eight ways over two cycles, taking in each cycle the ways that no load
+needs (with priority in the second cycle). A hit then reads the 16-byte chunk, merges the enabled
+bytes and writes it back, so one store is taken every two cycles. The macro priority is probe,
+eviction and fill first, then store, then load port 0, then load port 1.
+
+A fill buffer entry chooses and reserves its victim at allocation. A dirty victim is read into
+the eviction buffer during the L2 round trip, so the fill only writes its four beats and one line
+fill completes every four cycles, dirty victims included.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - array
+     - implementation
+     - word
+   * - data, one per way
+     - ``fakeram_256x128`` (8); address = set index and chunk (address bits 11:4)
+     - 128 data bits
+   * - physical tag, two per way
+     - ``fakeram7_64x21`` (16); address = set index
+     - low: tag bits 18:0 and 2 parity bits; high: tag bits 35:19, 2 state bits and 2 parity bits
+   * - microtag
+     - flops, 64 x 8 x 9 bits, two read ports, one write port
+     - 8-bit hash and valid
+   * - micro-DTLB
+     - flops, ``DTLB_ENTRIES`` x 73 bits, two CAM ports
+     - valid, 36-bit linear page, 36-bit physical page
+   * - pseudo-LRU
+     - flops, 64 x 7 bits
+     - tree
+
+Every macro sits behind a wrapper (``l1d_data_bank``, ``l1d_tag_bank``), as do clock gates
+(``l1d_clock_gate``) and synchronizers (``l1d_sync``, ``l1d_reset_sync``). Every macro pin is used,
+so every pin is routed.
+
+
+Units and size
+==============
+
+The flop counts below are estimates from the array and buffer sizes. They set the standard-cell
+area of the floorplan until the first synthesis gives the real figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - unit
+     - contents
+     - flops
+   * - ``l1d_utag``
+     - microtag array, hash, compare, write with clearing of equal microtags
+     - 4,608
+   * - ``l1d_dtlb``
+     - micro-DTLB, round-robin victim
+     - 1,170
+   * - ``l1d_plru``
+     - pseudo-LRU trees
+     - 448
+   * - ``l1d_fill_buffer``
+     - 4 entries of 512 data bits, line address, microtag, state and victim way, and the victim
+       choice
+     - 2,300
+   * - ``l1d_evict_buffer``
+     - 4 entries of 512 data bits and line address
+     - 2,230
+   * - ``l1d_load_pipe`` (x2), ``l1d_result_gather``
+     - request registers, verdicts, 5-entry response queues, result registers
+     - 1,900
+   * - ``l1d_store_pipe``
+     - store lookup, read-merge-write, store miss buffer
+     - 700
+   * - ``l1d_probe``
+     - 2-entry probe buffer, responses
+     - 250
+   * - ``l1d_regs``
+     - counters, error log, register port crossing
+     - 250
+   * - ``l1d_way_select``, ``l1d_macro_arb``, ports
+     - bank select, macro priority, port registers not counted above
+     - 150
+   * - ``l1d_data_bank`` (x8), ``l1d_tag_bank`` (x8)
+     - macro wrappers, tag parity
+     - 0
+   * - total
+     -
+     - about 14,000
+
+With about 50,000 cells, the other 36,000 are gates.
+
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - um2
+   * - data macros, 8 x 16.72 x 84.0
+     - 11,236
+   * - tag macros, 16 x 5.51 x 11.2
+     - 987
+   * - flops after the scan swap, 14,000 x 0.36 (estimate)
+     - 5,040
+   * - other cells, 36,000 x 0.075 (estimate)
+     - 2,700
+   * - total placed
+     - 19,963
+   * - core at 56% utilization
+     - 35,650
+
+At 1.5:1 with the long edges west and east, the core is 154.17 um wide (2,855 sites of 0.054 um)
+and 231.12 um tall (856 rows of 0.27 um), or 35,632 um2 at 56.0%. Hold buffers, clock tree and
+repair buffers come on top of the estimate and are covered by the free area below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - outline at the first synthesis
+     - value
+   * - standard-cell area from synthesis
+     - to be set from the first synthesis
+   * - core area and size
+     - to be set from the first synthesis (estimate above: 154.17 x 231.12 um)
+   * - die area and size
+     - to be set from the first synthesis
+
+The outline joins the sign-off limits at RTL freeze.
+
+Macro placement
+---------------
+
+The macro pins are M4 shapes on the west edge of the macro in R0 (from the abstract view). On
+the data macro, read data takes the lower 37 um, write data 39 to 76 um, and address, enables
+and clock the top 6 um. Power is on M4 stripes across the whole macro.
+
+The data macros stand in two rows of four against the north and south core edges. Ways 0 to 3 are
+in the north row and ways 4 to 7 in the south row, in that order from west to east. Within a row
+the macros form two pairs that face each other across a shared pin channel 20 um wide. The
+orientations put the pins into the channel and the controls towards the central band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - row
+     - west macro of a pair
+     - east macro of a pair
+     - pins face
+   * - south (ways 4 to 7)
+     - MY
+     - R0
+     - channel, controls north
+   * - north (ways 0 to 3)
+     - R180
+     - MX
+     - channel, controls south
+
+No macro is rotated by 90 degrees, and the floorplan check holds every macro to these four
+orientations.
+
+A row is 4 x 16.72 + 2 x 20 = 106.88 um wide and is centred, which leaves a strip of 23.6 um at
+the west and east edges. From west to east a row runs: strip to 23.64 um, macro to 40.36, channel
+to 60.36, macro to 77.08, macro to 93.80, channel to 113.80, macro to 130.52, then the east strip.
+The two rows take 168 um of height, which leaves a central band of 63.1 um.
+
+The channels carry the pins of two macros, 534 signal pins in all. The vertical tracks of M3, M5
+and M7 in 20 um number about 1,280, so the channel uses about 42% of them before the power
+straps (estimate, from the abstract's pin positions).
+
+The tag macros form two groups of eight in the band, beside the way select. The west group holds
+the tag macros of ways 0, 1, 4 and 5, and the east group those of ways 2, 3, 6 and 7, so that each
+lies between its own data macros. A group is two rows of four in facing pairs, with the same four
+orientations as the data macros and a channel of about 6 um, about 34 x 25 um in all.
+
+Every macro has a placement halo of 1 um. Partial blockages keep the placer thin at the mouths of
+the pin channels, where the channel wires turn into the band.
+
+Regions
+-------
+
+.. code-block:: text
+
+                       north pins over the two strips
+           +-------+---------------------------------------------+-------+
+           |       | way 0  |chan| way 1  | way 2  |chan| way 3  |       |
+           |       | R180   |chan| MX     | R180   |chan| MX     |       |
+           |       |        |chan|        |        |chan|        |       |
+      west | west  +---------------------------------------------+ east  | east
+      ld0_ | strip | micro-DTLB  tags      microtag    tags      | strip | l2_
+      ld1_ |       | load pipes  0 1 4 5   way select  2 3 6 7   |       |
+      st_  |       | gather                spares                |       |
+           |       +---------------------------------------------+       |
+           |       | way 4  |chan| way 5  | way 6  |chan| way 7  |       |
+           |       | MY     |chan| R0     | MY     |chan| R0     |       |
+           +-------+---------------------------------------------+-------+
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 46 20
+
+   * - region
+     - um2
+     - contents
+     - cells, um2 (estimate)
+   * - central band
+     - 9,730
+     - microtag array and way select in the middle, micro-DTLB, load pipes and gather west of it,
+       tag macros beside the way select, spare cells
+     - 4,000
+   * - west strip
+     - 3,970
+     - load request registers, response queues, store pipe, register port at the north end
+     - 1,300
+   * - east strip
+     - 3,970
+     - fill, eviction and probe buffers
+     - 2,200
+   * - channels, 4 x 20 x 84
+     - 6,720
+     - repeaters of the read and write data buses, since the channels are kept mostly for
+       routing
+     - 250
+
+The densest region is the east strip at about 55%, and the band is at about 45% after the tag
+macros. The band alone would not hold the logic with hold buffers on the macro inputs (R10 of the
+design review), which is why the strips carry the port and buffer logic and the macros get an
+early clock.
+
+The result buses run over the macros on M5 to M7, because the macros block M1 to M4. Each data
+macro sends its 128 read data bits towards the gather in the band. Read data leaves the far end of
+each macro, so the longest M-stage wire is about 150 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 60
+
+   * - edge
+     - pins
+     - layers
+     - groups
+   * - west
+     - 600
+     - M4
+     - ``ld0_*``, ``ld1_*`` on the band's height, ``st_*`` and ``ld_wake_*`` south of them
+   * - east
+     - 534
+     - M4
+     - ``l2_*``
+   * - north
+     - 223
+     - M5, M7
+     - ``tlb_*`` and ``rp_*`` over the west strip, and clocks, resets, ``scan_*`` and
+       ``test_mode`` over the east strip
+   * - south
+     - 0
+     -
+     -
+
+The north pins stay over the strips because M5 over the north macro row carries the macro grid.
+The 47 um of the two strips hold about 980 M5 tracks, and 223 pins need about 890 at one pin to
+four tracks, with M7 as the spare layer.
+
+Power grid
+----------
+
+Signals use M2 to M7. The grid is:
+
+* M1 and M2 rails along every row
+* M5 vertical and M6 horizontal straps over the whole core
+* M7 straps that join M6 to M8
+* M8 and M9 straps that carry the top's power, with the ``VDD`` and ``VSS`` pins on M9
+* macro grids of M5 straps over each macro, dropping to the macro's M4 supply stripes
+
+The static IR drop limit is 3% per rail, 18.9 mV at 0.63 V. The macros draw 8 x 6 mW +
+16 x 0.8 mW = 60.8 mW, or about 97 mA at 0.63 V, and the data rows take 80% of it, so the M5 and
+M6 straps are densest over the rows. The cell power comes from the workload's activity. The block
+is signed off as one level, so its 3% is measured from its own M9 pins, and the share above them
+belongs to the top.
+
+
+Clocking
+========
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 1176 ps
+     - 850 MHz, setup at SS 0.63 V 100 C with 5% OCV, hold at SS and FF
+   * - ``rp_clk``
+     - 5.0 ns
+     - asynchronous to ``clk``
+   * - both, in ``shift``
+     - 10 ns
+     - 100 MHz, ``scan_en`` and ``test_mode`` at 1
+
+The uncertainty is 35 ps for setup and 8 ps for hold in every mode. In ``func``, ``scan_en`` and
+``test_mode`` are 0 by case analysis. The two clocks are asynchronous groups. Their only
+crossings are the register port's request and acknowledge, through ``l1d_sync``, and the payload
+that the handshake holds stable (``rp_write``, ``rp_addr``, ``rp_wdata`` into ``clk``, the read
+holding register into ``rp_clk``). The payload paths get a maximum delay of one ``clk`` period,
+because they are sampled at least two destination cycles after they settle and must not be left
+unbounded.
+
+Port budgets
+------------
+
+Every output leaves a register and every input enters one, so the budgets bind only the wire to
+the edge. The ready inputs drive their output register's enable directly and need the input
+budget for logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 23 23
+
+   * - ports
+     - input delay
+     - output delay
+     - left inside for inputs
+     - left inside for outputs
+   * - ``ld*``
+     - 530 ps
+     - 590 ps
+     - 611 ps
+     - 551 ps
+   * - ``st_*``
+     - 470 ps
+     - 470 ps
+     - 671 ps
+     - 671 ps
+   * - ``l2_*``
+     - 470 ps
+     - 470 ps
+     - 671 ps
+     - 671 ps
+   * - ``tlb_*``
+     - 420 ps
+     - 420 ps
+     - 721 ps
+     - 721 ps
+   * - ``rp_*``
+     - 2.0 ns
+     - 2.0 ns
+     - 2,965 ps
+     - 2,965 ps
+
+The figures left inside are the period less the port delay and the setup uncertainty. In
+``shift`` the ports have 30% of the period.
+
+Macro clock
+-----------
+
+Hold into the macros needs about 50 ps at every corner (estimate, the macros have typical-only
+views). Met with delay cells, that is about five buffers on each of the 1,568 macro inputs
+(8 x 138 + 16 x 29), or about 7,800 cells in the central band. Instead the clock tree places the
+macro clock pins about 60 ps ahead of the flops that drive them. The U stage pays for it and the
+M stage gains the same. The routed run reports the hold buffer count.
+
+U-stage budget
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 1176
+   * - setup uncertainty
+     - 35
+   * - macro setup, 50 ps typical plus 10% (estimate)
+     - 55
+   * - skew, microtag flops to macro clock pins
+     - 30
+   * - macros clocked early
+     - 60
+   * - left for logic and wire
+     - 996
+   * - logic and wire: clock to Q 60, index fan-out 80, 64:1 microtag read 200, compare 80,
+       arbitration 80, enable and address mux 60, wire of about 60 um 80
+     - 640
+   * - the same with the 5% derate
+     - 672
+   * - margin
+     - 324
+
+M-stage budget
+--------------
+
+The macro's clock-to-output is 218 ps in the typical view, 240 ps with 10% added (estimate).
+With the 8:1 gather of about 100 ps, up to 150 um of repeated wire of about 120 ps and the result
+register's setup, the path is about 500 ps. It has 1176 + 60 - 35 - 30 = 1171 ps, so the margin
+is about 670 ps. The tag compare in the same stage (tag macro output, 36-bit compare with the
+registered page number, parity) is about 450 ps and stays shorter.
+
+Clock tree and gating
+---------------------
+
+``clk`` and ``rp_clk`` each have their own tree. The skew target is 30 ps apart from the 60 ps
+macro offset. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``l1d_clock_gate``. Wide registers that
+load rarely are the ones to gate (microtag rows, fill and eviction buffer entries, response queue
+entries, micro-DTLB entries), and synthesis may infer further gates. ``test_mode`` holds every gate
+open through its test enable. Every gate is also held open while its domain is in reset, so that
+the reset reaches the gated flops.
+
+
+Resets and tag sweep
+====================
+
+Registers use synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+``rst_n`` and ``rp_rst_n`` each pass through ``l1d_reset_sync`` in their own domain, and in
+``test_mode`` the synchronizer is bypassed so that scan controls the reset.
+
+The tag macros cannot be reset. After the core reset ends, a sweep writes state I with good parity
+into one row of all 16 tag macros in each cycle, one cycle for each set. Every core port stays
+closed until the sweep is done. The microtag valid bits, the micro-DTLB, the pseudo-LRU and the
+buffers are flops and are cleared by the reset itself. The data macros are not cleared, since no
+line is valid. The port behaviour of each reset is in the interface specification.
+
+
+Scan
+====
+
+The scan flops are swapped in after the floorplan and stitched by location after the first global
+placement, in 16 chains. Chains 0 to 14 hold the ``clk`` flops, about 930 each, and chain 15 holds
+the ``rp_clk`` flops of ``l1d_regs``, about 110. A load of the longest chain takes about 9.3 us
+at 10 ns. No chain crosses between the clocks, so lockup latches are needed only where a chain
+joins two parts of one tree whose arrival differs by more than the shift hold margin. The macros
+are not in the chains, so their early clock does not matter in ``shift``. No chain ends on the
+first stage of a synchronizer, because that flop should drive only its second stage next to it and
+not a wire to the edge.
+
+
+Spare cells and the ECO
+=======================
+
+In the base revision, when both loads predict the same data macro, port 0 always wins. The ECO
+adds one priority flop that alternates the winner after each conflict, about 30 gates inside the
+bank-select path among the macros. The macros, pins, outline and clock tree are frozen, and at
+most 300 existing instances may move.
+
+For it, four spare clusters are placed beside the way select in the band, before global
+placement, and fixed. Each holds two scan flops and about 20 gates (NAND2, NOR2, inverters,
+XOR2, AOI22, OAI22) with tied inputs. The ECO connects one spare flop to an existing clock leaf
+and scan chain. Sign-off of the ECO uses ``signoff/bermuda_l1d_eco.toml`` with the same limits and
+a ``[frozen]`` table on the base routed database.
+
+
+Verification and sign-off
+=========================
+
+* The interface specification and the reference model (``tb/l1d_ref_model.sv``, used by the
+  scoreboard) come first. Then two Murphi models, one of the L2 messages and one of the pipeline,
+  are checked by ``make model`` outside CI. Then the RTL.
+* One self-checking testbench, written from the specification by an engineer other than the RTL's
+  author. Its sustained workload run (``test=workload``) has phases for conflict-free loads,
+  stores, fills with clean and with dirty victims, and mixed traffic. It prints
+  ``FIGURE load_rate`` (loads accepted per cycle, 2.00 ideal), ``FIGURE store_rate`` (0.50) and
+  ``FIGURE fill_rate`` (line fills completed per cycle, 0.25, the lower of the clean and dirty
+  phases), and its activity gives the power. Other runs cover each reset alone in mid-traffic and
+  the directed cases of the design review.
+* ``signoff/bermuda_l1d.toml`` includes the locked limits. CI runs the lock, design and bench
+  checks, the flow through global placement, equivalence of its last netlist with the RTL, the
+  early sign-off run on the placed design, and the floorplan check (utilization, keep-outs, pin
+  sides, macro orientations, chains, routing layers).
+* The project's own scripts measure what the sign-off command does not: utilization and outline,
+  SLVT share (at most 25% of cells), global-route overflow, macro pin access, skew and insertion
+  delay, a scan shift simulation through every chain, and a four-state reset simulation in which no
+  control output is unknown. Flat timing across a hierarchy does not apply, because the block is
+  one flat level.
+
+Nothing above has been run yet. Results and run records go to runs/.
