@@ -48,9 +48,9 @@
  "bench": {
   "top": "l1d_tb",
   "files": [
+   "tb/l1d_tb_pkg.sv",
    "tb/macros/fakeram_256x128.sv",
    "tb/macros/fakeram7_64x21.sv",
-   "tb/l1d_tb_pkg.sv",
    "tb/l1d_ref_model.sv",
    "tb/l1d_tb.sv"
   ],
@@ -58,7 +58,13 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=reset_core",
+   "+test=reset_rp",
+   "+test=regs",
+   "+test=directed"
   ]
  },
  "spec": "doc/interface.rst",
