@@ -1,6 +1,6 @@
 // Way-predicted 32 KB 8-way L1 data cache, top level.
 module bermuda_l1d #(
-  parameter int DTLB_ENTRIES = 16
+  parameter int DTLB_ENTRIES = 8
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
