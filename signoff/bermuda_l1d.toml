@@ -17,6 +17,15 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeram7_64x21"
 model = ["tb/macros/fakeram7_64x21.sv"]
 
+# PORTS
+# Scan ports are held by case analysis in func; their budget there is the shift one.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
 # MODES
 
 [[mode]]

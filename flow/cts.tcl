@@ -1,0 +1,171 @@
+source flow/settings.tcl
+source flow/load.tcl
+source flow/corners.tcl
+open_corners 11_placed
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_skew 30
+set macro_lead 60               ;# macro clock pins ahead of the flops that drive them, in ps
+set hold_margin 10
+
+# Scan shift paths need hold repair too, so the enable is left free in this session.
+unset_case_analysis [get_ports scan_en]
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would give the SRAMs a tree of their own, far ahead of the flops. They are
+# hung on the register tree below instead, at a point about macro_lead ahead of the flops.
+set macro_clock_pins {}
+foreach master [list $data_macro $tag_macro] {
+  foreach inst [masters_named $master] {
+    set pin [$inst findITerm clk]
+    lappend macro_clock_pins $pin [[$pin getNet] getName]
+    $pin disconnect
+  }
+}
+
+# TREES
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_skew -apply_ndr none
+
+# Trunks, the nets that drive other tree buffers, get double width and spacing.
+create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+set tree_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+    lappend tree_cells $inst
+  }
+}
+set trunk_count 0
+foreach inst $tree_cells {
+  set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set drives_tree 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [string match clkbuf* [[$term getInst] getName]]} {
+      set drives_tree 1
+      break
+    }
+  }
+  if {$drives_tree} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+puts "clock trunks with the double rule: $trunk_count"
+
+# MACRO CLOCK PINS BACK ON THE TREE
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival_at {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2}
+}
+
+set flop_latency [mean_clock_arrival clk slow]
+set macro_target [expr {$flop_latency - $macro_lead}]
+puts [format "clk mean flop latency %.1f ps, macro target %.1f ps" $flop_latency $macro_target]
+
+# Candidate taps: outputs of the buffers between the clk port and the clock gates, with their
+# arrival at the slow corner. A net behind a clock gate would stop the macro with its gate.
+proc on_free_tree {inst} {
+  while {1} {
+    set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
+set taps {}
+foreach inst $tree_cells {
+  if {![string match clkbuf* [$inst getName]] || ![on_free_tree $inst]} continue
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    set arrival [arrival_at [$inst getName]/[[$term getMTerm] getName] slow]
+    if {$arrival eq ""} continue
+    lassign [$inst getLocation] x y
+    lappend taps [list [$term getNet] $arrival $x $y]
+  }
+}
+puts "free tree taps: [llength $taps]"
+
+# A tap is scored by its arrival against the target plus a toll for the wire to the macro. A
+# second pass moves each macro by the error that the first one left.
+set wire_toll 0.15              ;# ps per um of clock wire to the macro pin
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+proc hang_macros {targets} {
+  foreach {pin target} $targets {
+    lassign [[$pin getInst] getLocation] px py
+    set best ""
+    set best_cost 1e9
+    foreach tap $::taps {
+      lassign $tap net arrival x y
+      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::micron)}]
+      set cost [expr {abs($arrival + $::wire_toll * $distance - $target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $best
+  }
+  estimate_parasitics -placement
+}
+
+set targets {}
+foreach {pin net_name} $macro_clock_pins {
+  lappend targets $pin $macro_target
+}
+hang_macros $targets
+set targets {}
+foreach {pin net_name} $macro_clock_pins {
+  set arrival [arrival_at [[$pin getInst] getName]/clk slow]
+  lappend targets $pin [expr {2 * $macro_target - $arrival}]
+}
+hang_macros $targets
+foreach {pin net_name} $macro_clock_pins {
+  set name [[$pin getInst] getName]/clk
+  puts [format "macro clock %s on %s at %.1f ps" $name [[$pin getNet] getName] [arrival_at $name slow]]
+}
+
+# REPAIR
+# The port delays now count from the tree's mean arrival.
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+connect_supplies
+save_stage 12_cts

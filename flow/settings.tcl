@@ -1,0 +1,101 @@
+# DESIGN
+set design bermuda_l1d
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/synth/bermuda_l1d.v"}]
+set flow_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set sdc_file constraints/func.sdc
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+
+# PLATFORM
+set platform_dir [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set data_macro fakeram_256x128
+set tag_macro fakeram7_64x21
+set macro_lefs [lmap macro [list $data_macro $tag_macro] { string cat $platform_dir/lef/$macro.lef }]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $platform_dir/lib/NLDM/$data_macro.lib $platform_dir/lib/NLDM/$tag_macro.lib
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}  ;# the platform gives these layers none; values of the extraction rules
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* *_SL}   ;# SLVT is capped, so repair leaves it alone
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_utilization 56         ;# cells and macros of the first synthesis over the core
+set core_aspect 1.5             ;# core height over width, long edges west and east
+set core_margin 2.16            ;# die edge to core, in um
+
+# MACROS
+set data_channel 20.0           ;# pin channel shared by a face-to-face pair
+set data_north_orient {R180 MX R180 MX}   ;# ways 0 to 3, west to east
+set data_south_orient {MY R0 MY R0}       ;# ways 4 to 7, west to east
+set tag_west_ways {0 1 4 5}
+set tag_east_ways {2 3 6 7}
+set tag_west_orient {R0 MY}     ;# outer and inner column
+set tag_east_orient {R0 MY}     ;# inner and outer column
+set tag_offset 5.4              ;# core centre line to the inner edge of each tag group
+set macro_halo 1.08             ;# rows kept clear around every macro
+
+# PINS
+set pin_sides {
+  left   {ld0_* ld1_* ld_wake_* st_*}
+  right  {l2_*}
+  top    {tlb_* rp_* scan_* test_mode clk rst_n}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set pin_corner_keepout 4.0
+
+# POWER GRID
+set supply_pin_layer M9
+set rail_width 0.018
+set straps {
+  M5 {width 0.12  spacing 0.072 pitch 2.16  offset 1.08}
+  M6 {width 0.288 spacing 0.096 pitch 4.32  offset 1.08}
+  M7 {width 0.544 spacing 0.128 pitch 10.8  offset 2.16}
+  M8 {width 1.6   spacing 1.0   pitch 21.6  offset 4.32}
+  M9 {width 1.6   spacing 1.0   pitch 21.6  offset 4.32}
+}
+set macro_straps {M5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}}
+set macro_grid_halo 0.27        ;# less than the row cut, so the rails beside a macro still meet a strap
+set via_cut_pitch {M6 0.078 M8 0.114}   ;# lower layer of the pair, on the deck's via spacing
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# BLOCKAGES
+set mouth_depth 8.0             ;# soft blockage into each pin channel
+set mouth_reach 6.0             ;# and out into the central band
+
+# SPARES
+set spare_clusters {{0 10} {0 -10} {-28 0} {28 0}}   ;# um from the core centre
+set spare_gates {
+  NAND2x1_ASAP7_75t_R 3  NOR2x1_ASAP7_75t_R 2  INVx1_ASAP7_75t_R 2  AOI22x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1  AND2x2_ASAP7_75t_R 1  OR2x2_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+}
+set spare_flop SDFHx1_ASAP7_75t_R
+set spare_flops_per_cluster 1
+set tie_low TIELOx1_ASAP7_75t_R
+
+# SCAN
+set scan_chains 16
+set scan_rp_chain 15            ;# holds every rp_clk flop
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFHQx4 SDFHx4}   ;# threshold flavour kept
+set scan_inverter INVx1              ;# restores Q where a flop had Q and its scan twin has QN
+set scan_lockup DLLx1_ASAP7_75t_R
+set async_inputs {rst_n rp_rst_n}   ;# ports that no clock times, so a flop they feed is a synchronizer stage
+
+# PLACEMENT
+set place_density 0.64
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+set power_only_layers {M8 M9}
