@@ -10,7 +10,9 @@ import sys
 import time
 
 BENCH = "tests/cases/reset_xsim_tb.sv"
+# The tag macro model reads the bench package for its parity error hook.
 MACRO_MODELS = ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_64x21.sv"]
+MODEL_PACKAGE = "tb/l1d_tb_pkg.sv"
 CELL_MODELS = "platforms/asap7/verilog/stdcell"
 CLOCK_GATE_MODEL = CELL_MODELS + "/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 PHYSICAL_MODEL = CELL_MODELS + "/empty.v"
@@ -79,7 +81,7 @@ def main():
                 design = json.load(f)
             sources = [os.path.abspath(path) for path in design["files"]]
             sources.append(os.path.join(flow_home, CLOCK_GATE_MODEL))
-        sources += [os.path.abspath(path) for path in MACRO_MODELS]
+        sources += [os.path.abspath(path) for path in [MODEL_PACKAGE] + MACRO_MODELS]
         sources.append(os.path.abspath(options.bench))
         plusargs = []
         if options.args:

@@ -14,7 +14,9 @@ CHAINS = 16
 MARGIN = 256                 # shift cycles beyond the longest chain
 PERIOD_NS = 10.0             # shift clock
 CELL_MODELS = "platforms/asap7/verilog/stdcell"
+# The tag macro model reads the bench package for its parity error hook.
 MACRO_MODELS = ["tb/macros/fakeram_256x128.sv", "tb/macros/fakeram7_64x21.sv"]
+MODEL_PACKAGE = "tb/l1d_tb_pkg.sv"
 HELD = {"rst_n": 1, "rp_rst_n": 1, "test_mode": 1, "scan_en": 1}
 CLOCKS = ["clk", "rp_clk"]
 CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
@@ -369,7 +371,7 @@ def main():
     # BUILD AND RUN
     start = time.time()
     sources = [os.path.join(build, "scan_flush_tb.sv"), os.path.join(build, "cells.v"), netlist_path]
-    sources += [os.path.abspath(path) for path in MACRO_MODELS]
+    sources += [os.path.abspath(path) for path in [MODEL_PACKAGE] + MACRO_MODELS]
     command = [options.verilator, "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "--top-module", "scan_flush_tb",
                "--x-assign", "unique", "--x-initial", "unique", "-O1", "--build-jobs", str(options.jobs),

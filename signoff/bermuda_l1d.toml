@@ -39,10 +39,10 @@ sdc = ["constraints/shift.sdc"]
 # SCAN
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chained after placement"
+reason = "scan flops are swapped in and chained after placement; test_mode only opens clock gates and bypasses reset synchronizers for scan"
 
 # POWER
 

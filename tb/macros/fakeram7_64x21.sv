@@ -10,10 +10,16 @@ module fakeram7_64x21 (
 
   logic [20:0] mem [64];
 
+  initial l1d_tb_pkg::tag_inject_supported = 1'b1;
+
   // A write cycle returns the word as it was before the write.
-  always_ff @(posedge clk) begin
+  // The bench can flip bits of one chosen word as it is written, to test tag parity.
+  always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in) begin
+      if (we_in && l1d_tb_pkg::tag_inject_armed && addr_in == l1d_tb_pkg::tag_inject_row && wd_in == l1d_tb_pkg::tag_inject_match) begin
+        mem[addr_in] <= wd_in ^ l1d_tb_pkg::tag_inject_flip;
+        l1d_tb_pkg::tag_inject_applied = 1'b1;
+      end else if (we_in) begin
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
