@@ -9,18 +9,39 @@ faults they could show. Rows R1 to R10 are that review. Rows C1 to C6 come from 
 the revised plan. Every fault is fixed in the specification (doc/plan.rst, doc/interface.rst).
 Later work that changes the architecture gets the same review.
 
-The last column says whether the covering test or run has shown the fix. Nothing has been run yet.
+The results below come from these runs of this revision.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 27 20 10
+   :widths: 30 70
+
+   * - run
+     - result
+   * - testbench on the RTL (the sign-off command's design and bench checks)
+     - every case named in the table passes. The workload gives ``FIGURE load_rate`` 2.0000,
+       ``FIGURE store_rate`` 0.5000 and ``FIGURE fill_rate`` 0.2487 (goal 0.2475).
+   * - ``make model``
+     - both models pass, ``l2_messages`` with 207,379 states in 4 s and ``pipeline`` with
+       2,973,298 states in about 160 s. Each design rule switched off makes a model fail.
+   * - flow through placement and global route
+     - the floorplan check passes on the placed DEF. Placement starts at 56% and ends at 61%, and
+       global route has zero overflow with the tightest global-route cell at 120%.
+   * - clock tree and routed runs
+     - not yet reported
+
+The result column says "shown" only where every run that covers the fix has passed, and names
+what is still pending otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 26 17 16
 
    * - #
      - severity
      - failing case
      - fix
      - covered by
-     - shown
+     - result
    * - R1
      - high
      - Way 2 holds line P under microtag 0x11 and way 6 holds Q under 0x22. A load reaches P
@@ -31,7 +52,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
        microtag. That line keeps its tag and state, so stores, probes and fills still find it.
      - r1_alias, r1_two_lines_one_utag; the assertion in ``l1d_utag`` that a set never holds two
        valid equal microtags; pipeline model (``make model``)
-     - pending run
+     - shown. Both r1 cases pass, and the pipeline model passes.
    * - R2
      - high
      - A store to a line in S waits for its upgrade, or a store hit is still in its
@@ -41,16 +62,17 @@ The last column says whether the covering test or run has shown the fix. Nothing
        store from then on, and the LSU forwards it until then.
      - r2_store_on_s, r2_store_on_m, r2_store_on_missing, with the LSU model forwarding until
        ``st_done``
-     - pending run
+     - shown. The three r2 cases pass.
    * - R3
      - high
      - A store hits way 3 of set 5. Before its write, a fill takes way 3 as victim, evicts the line
        without the store's bytes and writes a new line, which the store then corrupts. A probe
        that invalidates the line in that window fails the same way.
-     - A store that has hit holds its set and way until its write is done. Fills, evictions and
-       probes of that set wait for it, at most three cycles.
+     - A store holds its set from its first tag read until its write is granted, about six
+       cycles. Victim lookups and probes of that set wait for it, and a lookup or probe that runs
+       or waits on a set keeps new store lookups off it.
      - r3_store_fill_race, r3_store_probe_race; pipeline model
-     - pending run
+     - shown. Both r3 cases pass, and the pipeline model passes.
    * - R4
      - high
      - A load merges into fill buffer entry 1 as that fill completes. The wake for entry 1
@@ -59,7 +81,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
      - When an entry completes, every miss response naming it, in the pipeline or a response
        queue, leaves as replay. A load that meets an entry already writing its line answers replay.
      - r4_merge_at_completion with ``ldK_rsp_ready`` held low, and the watchdog; pipeline model
-     - pending run
+     - shown. The case passes, and the pipeline model passes.
    * - R5
      - high
      - A copy loop leaves every victim dirty and every set's pseudo-LRU on the same way. Each fill
@@ -70,7 +92,8 @@ The last column says whether the covering test or run has shown the fix. Nothing
        so the fill only writes. The eviction buffer has 4 entries.
      - ``test=workload``: dirty-victim phase, ``FIGURE fill_rate`` as the lower of the clean and
        dirty phases
-     - pending run
+     - shown. ``fill_rate`` 0.2487 against 0.2475, a thin margin, with L2 answering in the next
+       cycle.
    * - R6
      - high
      - After ``rst_n`` alone in mid-traffic, the microtag bits clear but the tag macros still hold
@@ -81,7 +104,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
        and the ports stay closed until it is done. Clock gates are held open during reset.
      - ``test=reset_core`` (reset in mid-traffic, access in the first cycle after the sweep);
        four-state reset simulation
-     - pending run
+     - ``reset_core`` passes. The four-state reset simulation is pending.
    * - R7
      - high
      - L2 accepts a miss with ID 2, then ``rst_n`` alone is asserted. After reset the first new
@@ -90,7 +113,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
      - ``rst_n`` is the reset of the whole core domain, shared with the LSU and the L2 link. Both
        sides drop what is outstanding, and fill credits restart at 4.
      - ``test=reset_core``, which resets the LSU and L2 models with the block; message model
-     - pending run
+     - shown. ``reset_core`` passes, and the message model passes.
    * - R8
      - high
      - With every input registered, ``ldK_rsp_ready`` included, a port sends at most every other
@@ -100,7 +123,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
        their output register's enable and credit count directly, which fits the 610 ps left
        inside.
      - ``test=workload``: ``FIGURE load_rate``; sign-off slack on the ready input paths
-     - pending run
+     - ``load_rate`` 2.0000 shown. The slack of the ready input paths is pending.
    * - R9
      - high
      - All 269 pins of the 256x128 macro lie on its west edge in R0 and in MX. With R0 and MX
@@ -110,7 +133,8 @@ The last column says whether the covering test or run has shown the fix. Nothing
        shared channel. The floorplan check holds these four orientations.
      - floorplan check in CI; placement run (global-route overflow zero); routed run (every
        macro pin reached)
-     - pending run
+     - The floorplan check passes on the placed DEF, and global route after placement has zero
+       overflow. Every macro pin reached is pending the routed run.
    * - R10
      - high
      - The core is about 153 x 230 um. Two macro rows of 84 um leave a band of 62 um (about
@@ -121,7 +145,8 @@ The last column says whether the covering test or run has shown the fix. Nothing
        store pipe and the fill, eviction and probe buffers. The macros are clocked about 60 ps
        ahead of their driving flops instead of buffering hold.
      - placement run (density map, global-route overflow); routed run (hold buffer count)
-     - pending run
+     - Placement starts at 56% and ends at 61%, with global-route overflow 0 and the tightest
+       global-route cell at 120%. The hold buffer count is pending the clock tree run.
    * - C1
      - high
      - The way reserved for the fill of line B holds clean line A. A store to A hits, makes it M
@@ -130,14 +155,16 @@ The last column says whether the covering test or run has shown the fix. Nothing
        read and after any store that already holds the set. Reserved ways are excluded from later
        victim choices.
      - c1_store_to_reserved_victim; pipeline model
-     - pending run
+     - shown. Fixed by invalidating the victim at reservation. The case passes, and the pipeline
+       model passes.
    * - C2
      - high
      - A miss on a line that is still in the eviction buffer fetches stale data from L2.
      - The miss request is held until the eviction's last beat has been accepted, and L2 handles
        that eviction before any request it accepts later.
      - c2_miss_against_eviction; message model
-     - pending run
+     - shown. Fixed by holding the request until the eviction's last beat. The case passes, and
+       the message model passes.
    * - C3
      - high
      - A store miss on a line whose load fill is pending installs a second copy of the line or
@@ -145,7 +172,8 @@ The last column says whether the covering test or run has shown the fix. Nothing
      - The store miss waits for that fill buffer entry to complete, then repeats its tag lookup
        before it asks for ownership.
      - c3_store_miss_on_pending_fill; message and pipeline models
-     - pending run
+     - shown. Fixed by letting the store miss wait and look up again. The case passes, and both
+       models pass.
    * - C4
      - high
      - Micro-DTLB entries cannot be invalidated, so loads keep using old translations after the
@@ -154,7 +182,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
        requested earlier, and acknowledges once no load in the pipeline can use an old
        translation.
      - c4_tlb_invalidate
-     - pending run
+     - shown. Fixed by adding ``tlb_inv_valid`` and ``tlb_inv_ready``. The case passes.
    * - C5
      - medium
      - A tag parity error has no defined outcome, and a bad tag can send dirty data to the wrong
@@ -163,7 +191,7 @@ The last column says whether the covering test or run has shown the fix. Nothing
        is logged (uncorrectable when it may have been dirty) and invalidated, and the access is
        treated as a miss.
      - c5_tag_parity
-     - pending run
+     - shown. Fixed by one parity rule. ``c5_tag_parity`` passes.
    * - C6
      - high
      - The end of store forwarding is undefined for loads already in flight when ``st_done``
@@ -172,4 +200,4 @@ The last column says whether the covering test or run has shown the fix. Nothing
        before the ``st_done`` cycle, however late its response, and loads accepted in that cycle
        or later read the new bytes.
      - c6_forward_boundary
-     - pending run
+     - shown. Fixed by setting the boundary by acceptance. ``c6_forward_boundary`` passes.

@@ -19,11 +19,13 @@ Handshakes
 ----------
 
 Every channel except the wake, the fill, the fill credit, ``st_done`` and the register port is a
-valid/ready channel. A transfer takes place in a cycle in which valid and ready are both high at
-the rising edge of the channel's clock. Once valid is high, it stays high with a stable payload
-until the transfer. A sender must not wait for ready before it raises valid, and ready can be
-high without valid. Pulse outputs (``ld_wake_valid``, ``st_done``, ``l2_fill_credit``) mean one
-event for each cycle in which they are high.
+valid/ready channel. A transfer takes place in a cycle in which valid and ready are both high at the
+rising edge of the channel's clock. Once valid is high, it stays high with a stable payload until
+the transfer. There is one exception. A load response that is valid and not yet accepted can change
+from miss to replay, when the fill buffer entry it names completes (see Wake and conversion of
+misses to replays). A sender must not wait for ready before it raises valid, and ready can be high
+without valid. Pulse outputs (``ld_wake_valid``, ``st_done``, ``l2_fill_credit``) mean one event for
+each cycle in which they are high.
 
 Every output comes from a register. Every input goes to a register before any logic, except the
 ready inputs (``ld0_rsp_ready``, ``ld1_rsp_ready``, ``l2_req_ready``, ``l2_evict_ready``,
@@ -512,8 +514,8 @@ The verdict is decided by the first rule below that applies.
    for the page unless a refill is outstanding.
 2. Replay when the load's microtag matches a valid microtag of the set and the predicted way's
    data macro or tag macros are not granted to it. This happens when both ports predict the same
-   way in one cycle (port 1 loses), or when a probe, fill, eviction or store takes the macro in
-   that cycle.
+   way in one cycle (port 1 loses, even when port 0 loses the way as well), or when a probe,
+   fill, eviction or store takes either the way's data macro or its tag macros in that cycle.
 3. Hit when the microtag matches, the predicted way's tag equals the page number from the
    micro-DTLB, its state is not I and both of its tag words have good parity.
 4. Otherwise the load has missed, and the physical line {``ppn``, set} is looked up in the fill
@@ -556,18 +558,20 @@ Stores
 
 The store address is physical. ``st_addr[11:6]`` is the set, ``st_addr[5:4]`` the chunk, and
 ``st_addr[3:0]`` are ignored because ``st_be`` gives the bytes. The block accepts at most one
-store every two cycles, so ``st_ready`` is low in the cycle after every store transfer.
+store every two cycles, so ``st_ready`` is low in the cycle after every store transfer. At most
+four accepted stores wait in the block before they complete.
 
 Stores complete in the order of acceptance. ``st_done`` pulses once for every accepted store,
 when its bytes are in the data macro, and carries no ID. A store with ``st_be`` = 0 is
 handled like any other store and also pulses ``st_done``.
 
-* Hit on a line in E or M: the chunk is read, merged with the enabled bytes and written back, and
-  the line becomes M.
-* Line in S, or absent: the store waits in the single-entry store miss buffer and a request goes to
-  L2 (Upgrade for a line in S, GetM for an absent line). ``st_ready`` stays low until this store
-  has completed. The fill merges the store's bytes into the line, installs it in M, and then
-  ``st_done`` pulses.
+* Hit on a line in E or M, with good parity in every way of the set: the chunk is read, merged
+  with the enabled bytes and written back, and the line becomes M.
+* Line in S or absent, or bad parity in any way of the set: the store waits in the single-entry
+  store miss buffer and allocates a fill buffer entry, whose lookup handles the bad way as under
+  Tag parity. A request goes to L2 (Upgrade for a line in S, GetM otherwise). ``st_ready`` stays
+  low until this store has completed. The fill merges the store's bytes into the line, installs it
+  in M, and then ``st_done`` pulses.
 
 The LSU forwards a store's data to younger loads. It must forward to every load that the block
 accepted before the cycle in which that store's ``st_done`` pulses, however late that load's
@@ -581,17 +585,21 @@ Victims, fills and microtags
 A fill buffer entry is allocated by a load miss or a store miss. The allocation reads the tags of
 all eight ways of the set. For a load it chooses a way in this order:
 
-1. The way that holds the same physical line under another microtag, or with its microtag
-   invalid. Only the microtag is rewritten, data and state are kept, no L2 request is made, and
-   the entry completes at once with a wake (``mispredict_alias`` counts it).
+1. The way that holds the same physical line, under any microtag. Data and state are kept, no
+   L2 request is made, and the entry completes at once with a wake. When the way's microtag is
+   invalid or different, it is rewritten and ``mispredict_alias`` counts the completion. The way
+   can also hold the line under the load's own valid microtag, when the load missed while its
+   line was being installed. The entry then completes in the same way without a count.
 2. The way whose valid microtag equals the new one.
 3. An invalid way.
 4. Pseudo-LRU among ways that no other entry has reserved and whose data macro has no fill or
    eviction pending.
 
-For a store miss the victim is the way that holds the line in S (Upgrade), and otherwise it is
-chosen by steps 3 and 4. The testbench treats the pseudo-LRU choice as free among the allowed
-ways.
+For a store miss the victim is the way that holds the line. A line in S is invalidated and
+requested with Upgrade. A line in E or M (found again after a lookup that missed for bad parity,
+or installed since the store's lookup) is invalidated, evicted when it is in M, and requested with
+GetM. When the line is absent, the victim is chosen by steps 3 and 4. The testbench treats the
+pseudo-LRU choice as free among the allowed ways.
 
 Every victim, clean or dirty, is invalidated (state I, microtag invalid) when its way is reserved,
 before its data is read and after any store that holds the set has written. A dirty victim's four
@@ -603,9 +611,10 @@ other way of the set with that microtag. That line keeps its tag and state, so s
 fills still find it, but loads can no longer reach it. A set never holds two valid equal
 microtags.
 
-A store carries no linear address, so an entry allocated by a store miss has no microtag and
-installs its line with the microtag invalid. The first load to that line misses once, and step 1
-rewrites the microtag without an L2 request.
+A store carries no linear address, so an entry allocated by a store miss has no microtag. The
+first load that merges into such an entry gives it that load's microtag, and the line is
+installed under it. Without such a load the line is installed with the microtag invalid, the
+first load to the line misses once, and step 1 rewrites the microtag without an L2 request.
 
 A probe that invalidates a line also clears its microtag valid bit.
 
@@ -618,9 +627,11 @@ tag reader. A way with bad parity never matches and is never written back to L2.
 
 * A load whose predicted way has bad parity answers miss by rule 4 and allocates an entry in the
   usual way.
-* A lookup of all eight ways (fill allocation, probe, store) that finds a way with bad parity
+* A lookup of all eight ways by a fill allocation or a probe that finds a way with bad parity
   counts it in the parity counter, logs it in the error log, writes the way to I with good parity
   (microtag invalid) and treats it as invalid. The access then proceeds as a miss for that way.
+* A store lookup that finds bad parity in any way of its set takes the miss path (see Stores).
+  The fill allocation that follows logs and clears the bad way.
 * The log's uncorrectable bit is set when the way might have been in M, that is when the state
   bits read M or the bad word is the high word that holds them.
 * A single bad way is counted once. When several ways of one set are bad in one lookup, every one
@@ -633,11 +644,16 @@ L2 link
 Requests
 --------
 
-A request carries the physical line address, a type and the fill buffer entry as its ID. GetS
-(0) is sent for a load miss, GetM (1) for a store to an absent line and Upgrade (2) for a store to
-a line in S. At most four requests are outstanding, one for each entry, and an ID is not used
-again until the fill for it has arrived. The request for a line that is still in the eviction
-buffer is held until that eviction's last beat has been accepted.
+A request carries the physical line address, a type and the fill buffer entry as its ID. GetS (0) is
+sent for a load miss, GetM (1) for a store to a line that is absent or in E or M, and Upgrade (2)
+for a store to a line in S. At most four requests are outstanding, one for each entry, and an ID is
+not used again until the fill for it has arrived. The request for a line that is still in the
+eviction buffer is held until that eviction's last beat has been accepted. The request for a line
+whose probe response is still going out is held until the last beat of that response has been
+accepted.
+
+An Upgrade can reach L2 after L2 has already probed away the block's shared copy of the line,
+because the copy is invalidated when its way is reserved. L2 answers it like a GetM.
 
 Fills and credits
 -----------------
@@ -673,11 +689,25 @@ every store whose ``st_done`` has pulsed.
 Once L2 has sent the first beat of a fill, it must send the other three without waiting for a
 probe response. ``l2_probe_ready`` is low while the two-entry probe buffer is full.
 
+The block answers a probe from its tags when no beat of a fill for the line has arrived, and
+otherwise waits for that fill to be installed. This is correct only if L2 keeps two rules, found
+by the message model:
+
+* After L2 accepts a request for a line, it sends no probe for that line before the cycle after
+  that fill's first beat.
+* While a probe of a line is unanswered (until the last beat of its response), L2 handles no
+  request for that line.
+
+The fill and probe inputs each pass one input register. A probe checks the fill buffer in the
+cycle after it is registered, when a beat registered one cycle earlier has been counted. A probe
+sent in a later cycle than the fill's first beat therefore waits for the fill, and one sent in the
+same cycle would be answered from the tags, which the first rule excludes.
+
 
 Micro-DTLB refill and invalidate
 ================================
 
-The micro-DTLB holds ``DTLB_ENTRIES`` entries (16 in this revision) of 4 KB pages, fully
+The micro-DTLB holds ``DTLB_ENTRIES`` entries (8 in this revision) of 4 KB pages, fully
 associative, with round-robin replacement. A load that misses answers replay and raises
 ``tlb_req_valid`` with its page unless a refill is outstanding. If both ports miss in one cycle,
 the request carries one of the two pages. After a ``tlb_req`` transfer the block sends no other
@@ -733,7 +763,8 @@ synchronizer. On a write, ``rp_rdata`` has no meaning.
      - 31:0
      - 0
      - read, write
-     - fill allocations that found the line under another microtag (victim rule 1)
+     - completions by victim rule 1 that rewrote the way's microtag (it was invalid or
+       different)
    * - 2
      - ``parity_errors``
      - 31:0
@@ -754,12 +785,19 @@ synchronizer. On a write, ``rp_rdata`` has no meaning.
      - writes are ignored
 
 The registers are in the ``clk`` domain and are cleared by the core reset only. A write stores all
-32 bits of ``rp_wdata``, so writing 0 clears a register. A write and an event in the same ``clk``
-cycle leave the written value. Counters stop at all ones. A load counted in ``mispredict_tag`` is
-counted whether its miss response leaves as miss or is later turned into replay.
+32 bits of ``rp_wdata`` in any of the four registers, the error log included, so writing 0 clears
+a register. A write and an event that reach a register in the same ``clk`` cycle leave the written
+value. Counters stop at all ones. A load counted in ``mispredict_tag`` is counted whether its miss
+response leaves as miss or is later turned into replay.
+
+Both load ports can count a ``mispredict_tag`` event in one cycle. The second event waits in a
+saturating backlog of 63 events, which the counter drains by one in every cycle without a new
+event, so the count reaches the register a cycle or more after the event. Events are lost only
+when both ports mispredict in about 64 cycles running.
 
 The error log captures an error only while its bit 31 is 0, so it keeps the first error until
-software clears it. A captured error has the fields below and zero in every other bit.
+software clears it. A write with bit 31 set therefore stops capture. A captured error has the fields
+below and zero in every other bit.
 
 .. list-table::
    :header-rows: 1
@@ -853,11 +891,14 @@ the order is free, the testbench must accept either order.
    * - load and a probe of its line
      - the order is free. The load hits with the data before the probe, or answers miss or replay.
    * - store and fill in one set
-     - a store that has hit holds its set and way until its write is done. The fill's victim
-       choice and write wait for it (at most three cycles).
+     - a store holds its set from its first tag read until its write is granted, about six
+       cycles. A victim lookup of that set waits for it. A victim lookup that runs or waits on a
+       set keeps new store lookups off that set until it is done. A fill's line writes go to its
+       own reserved way, which no store can hit, and do not wait.
    * - store and probe of one line
      - the probe is ordered before the store's tag lookup or after its write, never between.
-       Before, the store sees the probed state. After, dirty data includes the store's bytes.
+       Before, the store sees the probed state. After, dirty data includes the store's bytes. A
+       probe that waits keeps new store lookups off its set.
    * - store miss and probe of one line
      - no interaction. The probe answers from the tags, and the store gets its line through its
        own fill.
@@ -865,7 +906,8 @@ the order is free, the testbench must accept either order.
      - the probe waits until the eviction's last beat has been accepted, then answers miss
    * - probe and fill of one line
      - before the fill's first beat the probe answers from the tags without waiting. After the
-       first beat it waits until the line is written and acts on the installed line.
+       first beat it waits until the line is written and acts on the installed line. L2's rules
+       under Probes exclude a probe in the same cycle as the first beat.
    * - two fills in one set
      - each entry reserves its own way, and a reserved way is never chosen again until its fill
        completes
@@ -890,6 +932,8 @@ the order is free, the testbench must accept either order.
        dirty and is evicted with the store's bytes
    * - store to a line whose way is already reserved
      - the line was invalidated at the reservation, so the store misses and asks L2 for the line
+   * - store and a tag parity error in its set
+     - the store takes the miss path, and its fill allocation logs and clears the bad way
    * - register access during a core reset
      - a request that is not yet acknowledged completes after the sweep, on the state after reset.
        For a write acknowledged just before the reset, the order is free. The reset may clear the
@@ -929,11 +973,65 @@ and hold when nothing else uses the resources involved.
      - ``rp_ack`` follows within 6 ``rp_clk`` plus 6 ``clk`` cycles
 
 Throughput on conflict-free traffic is two loads per cycle, one store every two cycles, and one
-line fill every four cycles, dirty victims included.
+line fill every four cycles, dirty victims included, when L2 answers as below.
+
+Fill rate and L2 latency
+------------------------
+
+For integration, note that the fill rate depends on L2's answer time. A fill buffer entry is held
+for about 13 cycles plus L2's answer time, from the miss that allocates it to the miss that takes
+it again. The entry's victim lookup, request, four writes, install and release make up most of
+it, and with a dirty victim the writes also wait for the victim's read-out. With four entries,
+one line fill every four cycles needs that turn within 16 cycles, so the rate of 0.25 line fills
+per cycle is reached only when L2 answers within about 2 cycles of accepting a request. For an
+answer time of L cycles the rate is about 4 / (13 + L). The workload's L2 answers in the next
+cycle.
 
 
 Protocol model findings
 =======================
 
-The findings of the L2 message model and of the pipeline model, and the choices their writer had
-to make, are recorded in this section.
+The L2 protocol and the set pipeline were model-checked before the RTL was written. The models,
+their sizes, their counterexamples and the test case that each became are in Protocol models.
+Both models pass, and each design rule switched off makes a model fail.
+
+* The message model holds the block's and L2's view of two lines: MESI state, fill buffer
+  entries and credits, the eviction, probe and store miss buffers, and L2's directory, memory
+  copy and the other cache's requests. A message that a state does not expect is an error.
+* The pipeline model holds one set clock by clock, with its microtags, tags, fill, eviction and
+  probe buffers, one store and one load port, against an L2 that answers in its own time.
+* Both check ownership (L2 knows every owned or shared copy), data (every copy, fill, eviction,
+  dirty probe response and load hit holds the latest value), order (no request overtakes the
+  eviction of its line) and deadlock (every state can drain to idle, and no miss response leaves
+  after the wake of its entry).
+
+The models found the two rules under Probes that L2 must keep. One keeps probes of a line out of
+the time between L2 accepting the request for it and sending that fill's first beat. The other
+keeps requests for a line waiting while a probe of that line is unanswered. On the block's side
+they led to holding a request while a probe response for its line is still going out. The models
+also confirmed the credit rule. Only an entry that received a fill pulses ``l2_fill_credit``, so a
+completion by victim rule 1 returns none.
+
+These decisions were taken while writing the models, and the RTL follows them:
+
+* The victim lookup's tag read, the invalidation of the victim and the capture of a dirty victim
+  form one step, and no probe or store lookup of the set comes between them. The step waits while a
+  store holds the set, so it sees the store's write and evicts the line as dirty.
+* A store miss to a line in S takes the way holding the line as its victim and invalidates it at
+  reservation, so L2 can receive an Upgrade after its probe removed the copy (see Requests).
+* Victim rule 1 matches the physical line whether its microtag is valid or was cleared.
+* ``ld_wake_valid`` carries one entry per cycle. The model delays a completion by victim rule 1
+  that meets a fill's completion. In the RTL the two never meet, because both use the tag port and
+  the victim lookup goes first.
+* A store's own E to M tag write rewrites the word with good parity.
+
+In the models a load that merges into an entry does not change the entry's microtag. The RTL
+differs for an entry allocated by a store, which takes the microtag of the first load that merges
+into it (see Victims, fills and microtags). The pipeline model also times a store in four cycles
+against the RTL's eight, with the same rule that the set is held from the lookup to the write.
+
+The models leave out the second load port and same-way arbitration, and a second outstanding
+load on a port, so neither is model-checked (two loads outstanding exceeded 80 million states).
+They also leave out pipelined stores, the micro-DTLB, chunks and byte enables, pseudo-LRU, parity
+errors on lines in M, resets, the register port and the tag sweep. These are left to the
+testbench.

@@ -2,13 +2,13 @@
 Bermuda-L1D plan
 =================
 
-Bermuda-L1D is the 32 KB, 8-way, way-predicted L1 data cache of one server core. It has 64 sets
-of 64-byte lines and a 48-bit physical address, and is implemented flat on ASAP7 at 850 MHz
-(1176 ps), with about 50,000 cells and 24 SRAM macros. A load is steered to a single way by an
-8-bit microtag of its linear address, so it reads one data macro and the two tag macros of that
-way. The micro-DTLB translates the page in the same cycle, and the predicted way's physical tag
-confirms the hit one cycle later. Loads and stores come from the load-store unit (LSU) on the west
-edge, and misses, fills, evictions and probes go to L2 on the east edge.
+Bermuda-L1D is the 32 KB, 8-way, way-predicted L1 data cache of one server core. It has 64 sets of
+64-byte lines and a 48-bit physical address, and is implemented flat on ASAP7 at 850 MHz (1176 ps),
+with about 52,000 cells (15,600 flops) and 24 SRAM macros. A load is steered to a single way by an
+8-bit microtag of its linear address, so it reads one data macro and the two tag macros of that way.
+The micro-DTLB translates the page in the same cycle, and the predicted way's physical tag confirms
+the hit one cycle later. Loads and stores come from the load-store unit (LSU) on the west edge, and
+misses, fills, evictions and probes go to L2 on the east edge.
 
 What the ports and registers do is specified in doc/interface.rst. This document holds the
 organisation, floorplan and clocking. Figures that rest on the SRAMs' typical-only timing views
@@ -31,7 +31,7 @@ or on their abstracts are marked as estimates.
    * - modes
      - ``func`` and ``shift`` (both clocks at 10 ns)
    * - sizing parameter
-     - ``DTLB_ENTRIES``: 16 planned, 8 to 32 accepted after trial synthesis
+     - ``DTLB_ENTRIES``: 8 in this revision (16 planned, 8 to 32 accepted after trial synthesis)
 
 
 Pipeline
@@ -68,14 +68,59 @@ The U stage is one cycle by architecture, since a stage there would add a cycle 
 Nothing may be added to it. Its path runs from the central microtag flops to ``ce_in`` and
 ``addr_in`` of eight data macros spread across the block.
 
-Stores read the tags of all eight ways over two cycles, taking in each cycle the ways that no load
-needs (with priority in the second cycle). A hit then reads the 16-byte chunk, merges the enabled
-bytes and writes it back, so one store is taken every two cycles. The macro priority is probe,
-eviction and fill first, then store, then load port 0, then load port 1.
+Stores take a longer path, because a store must read the tags of all eight ways before it can
+write. The store port accepts one store every two cycles into a four-entry store queue, and the
+lookups and read-merge-writes of successive stores overlap.
 
-A fill buffer entry chooses and reserves its victim at allocation. A dirty victim is read into
-the eviction buffer during the L2 round trip, so the fill only writes its four beats and one line
-fill completes every four cycles, dirty victims included.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - store work
+   * - N
+     - the store is accepted into the store queue, and its lookup can start in the same cycle
+   * - N+1
+     - tag read of the ways that the loads and engines leave free in this U stage. The other ways
+       are requested at store priority.
+   * - N+2
+     - tag read of the remaining ways
+   * - N+3
+     - decision and data read. A hit needs the line in E or M and no way of the set with bad
+       parity. A line in E is written to M together with the read.
+   * - N+5
+     - the chunk returns and the enabled bytes are merged
+   * - N+7
+     - the merged chunk is written
+   * - N+8
+     - ``st_done``
+
+Reads and writes of successive stores alternate. A store whose read of a chunk comes before the
+previous store's write of it takes the merged bytes from that write.
+
+A store holds its set from its first tag read until its write is granted, about six cycles. The
+fill buffer's victim lookups and the probes of that set wait for it. A victim lookup or probe that
+runs on a set, or waits for it, in turn keeps new store lookups off that set, so neither side can
+starve the other.
+
+A store that finds its line in S or absent, or bad parity in any way of its set, takes the miss
+path. The next store's lookup is dropped and repeated later, and the missing store waits until every
+older store has written. If a fill buffer entry already holds its line, the store waits for that
+entry to complete and looks up again. Otherwise it allocates its own entry, whose victim lookup logs
+and clears any bad way.
+
+The data macros are granted in the order probe, fill write, eviction read, store, load port 0 and
+load port 1. Fill and store writes share one write data register, so at most one data macro is
+written in a cycle and a fill write goes first. The tag macros are granted to the probe, then the
+fill buffer (victim lookup and install), a store's E to M update and the second cycle of a store
+lookup. Loads take what is left, and the first cycle of a store lookup takes what the loads leave.
+
+A fill buffer entry chooses and reserves its victim in an all-way lookup right after allocation,
+one lookup at a time. A dirty victim is read into the eviction buffer while the request goes to
+L2, so the fill only writes its four beats and one line fill completes every four cycles, dirty
+victims included. The fill's writes wait until the victim has been read out, so when L2 answers
+within a few cycles the read-out is not hidden. The fill rate then depends on L2's answer time, as
+set out in the integration note of the interface specification (Fill rate and L2 latency).
 
 
 Memories
@@ -112,55 +157,76 @@ so every pin is routed.
 Units and size
 ==============
 
-The flop counts below are estimates from the array and buffer sizes. They set the standard-cell
-area of the floorplan until the first synthesis gives the real figure.
+The plan counted about 14,000 flops and 50,000 cells. The first full synthesis at eight micro-DTLB
+entries gives 52,356 cells: 15,614 flops, 24 macros, 127 clock gates and 36,591 other cells. The
+table compares the flops by unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 50 20
+   :widths: 26 44 15 15
 
    * - unit
      - contents
-     - flops
+     - planned flops
+     - synthesized flops
    * - ``l1d_utag``
      - microtag array, hash, compare, write with clearing of equal microtags
      - 4,608
+     - 4,608
    * - ``l1d_dtlb``
      - micro-DTLB, round-robin victim
-     - 1,170
+     - 1,170 (16 entries)
+     - 587 (8 entries)
    * - ``l1d_plru``
      - pseudo-LRU trees
      - 448
+     - 448
    * - ``l1d_fill_buffer``
-     - 4 entries of 512 data bits, line address, microtag, state and victim way, and the victim
-       choice
+     - 4 entries of 512 data bits, line address, microtag, state and victim way, the fill input
+       register, the victim lookup
      - 2,300
+     - 2,695
    * - ``l1d_evict_buffer``
-     - 4 entries of 512 data bits and line address
+     - 4 entries of 512 data bits and line address, the send register
      - 2,230
+     - 2,448
    * - ``l1d_load_pipe`` (x2), ``l1d_result_gather``
-     - request registers, verdicts, 5-entry response queues, result registers
+     - request and stage registers, verdicts, 5-entry response queues, result registers
      - 1,900
+     - 2,224
    * - ``l1d_store_pipe``
-     - store lookup, read-merge-write, store miss buffer
+     - 4-entry store queue, lookup, read-merge-write, store miss
      - 700
+     - 997
    * - ``l1d_probe``
-     - 2-entry probe buffer, responses
+     - 2-entry probe buffer, the four chunks of a dirty response, response register
      - 250
+     - 826
    * - ``l1d_regs``
      - counters, error log, register port crossing
      - 250
-   * - ``l1d_way_select``, ``l1d_macro_arb``, ports
-     - bank select, macro priority, port registers not counted above
+     - 261
+   * - ``l1d_macro_arb``, ``l1d_way_select``, top level
+     - macro priority, command registers, tag sweep, TLB port and counter event registers
      - 150
+     - 520
    * - ``l1d_data_bank`` (x8), ``l1d_tag_bank`` (x8)
      - macro wrappers, tag parity
+     - 0
      - 0
    * - total
      -
      - about 14,000
+     - 15,614
 
-With about 50,000 cells, the other 36,000 are gates.
+The data buffers came out larger than the plan's estimate. The fill and eviction buffers gained
+their input and send registers, the probe unit keeps the four chunks of a dirty response, the
+load pipes carry wider stage registers and response queues, and the store pipe has a store queue.
+The plan's size is corrected to what was synthesized rather than the design cut to fit.
+
+``DTLB_ENTRIES`` is the only sizing parameter. At 16 entries synthesis gave about 56,000 cells
+(run record First synthesis), so the revision uses 8, the value within 8 to 32 that comes nearest
+the planned 50,000 cells.
 
 
 Floorplan
@@ -169,43 +235,50 @@ Floorplan
 Area and outline
 ----------------
 
+The outline is set from the first full synthesis at a starting utilization of 56%. The macro
+areas are from the abstracts and are estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - item
      - um2
-   * - data macros, 8 x 16.72 x 84.0
+   * - data macros, 8 x 16.72 x 84.0 (estimate)
      - 11,236
-   * - tag macros, 16 x 5.51 x 11.2
+   * - tag macros, 16 x 5.51 x 11.2 (estimate)
      - 987
-   * - flops after the scan swap, 14,000 x 0.36 (estimate)
-     - 5,040
-   * - other cells, 36,000 x 0.075 (estimate)
-     - 2,700
-   * - total placed
-     - 19,963
-   * - core at 56% utilization
-     - 35,650
+   * - standard cells from synthesis (15,614 flops and 36,718 other cells)
+     - 8,769
+   * - total at the floorplan
+     - 20,992
+   * - core at 56.0% utilization
+     - 37,469
 
-At 1.5:1 with the long edges west and east, the core is 154.17 um wide (2,855 sites of 0.054 um)
-and 231.12 um tall (856 rows of 0.27 um), or 35,632 um2 at 56.0%. Hold buffers, clock tree and
-repair buffers come on top of the estimate and are covered by the free area below.
+Synthesis itself reports 20,679 um2, because it counts the macros at their library area
+(11,910 um2) rather than at the size of their abstracts.
 
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
-   * - outline at the first synthesis
+   * - outline
      - value
-   * - standard-cell area from synthesis
-     - to be set from the first synthesis
-   * - core area and size
-     - to be set from the first synthesis (estimate above: 154.17 x 231.12 um)
-   * - die area and size
-     - to be set from the first synthesis
+   * - die
+     - 162.40 x 241.45 um
+   * - core
+     - 158.06 x 237.06 um (2,927 sites of 0.054 um, 878 rows of 0.27 um), 37,469 um2
+   * - die edge to core
+     - 2.16 um
+   * - utilization at the floorplan
+     - 56.0%
+   * - aspect
+     - 1.5, long edges west and east
 
-The outline joins the sign-off limits at RTL freeze.
+The scan swap raises the movable standard-cell area to 9,907 um2. With placement repair and the
+fixed taps and spare cells, the placed design takes 61.2% of the core. Hold buffers and the clock
+tree come on top and are covered by the free area below. The outline joins the sign-off limits
+at RTL freeze.
 
 Macro placement
 ---------------
@@ -239,29 +312,33 @@ orientations put the pins into the channel and the controls towards the central 
 No macro is rotated by 90 degrees, and the floorplan check holds every macro to these four
 orientations.
 
-A row is 4 x 16.72 + 2 x 20 = 106.88 um wide and is centred, which leaves a strip of 23.6 um at
-the west and east edges. From west to east a row runs: strip to 23.64 um, macro to 40.36, channel
-to 60.36, macro to 77.08, macro to 93.80, channel to 113.80, macro to 130.52, then the east strip.
-The two rows take 168 um of height, which leaves a central band of 63.1 um.
+A row is 4 x 16.72 + 2 x 20 = 106.88 um wide and is centred, which leaves a strip of 25.6 um at
+the west and east edges. Measured from the west core edge, a row runs: strip to 25.59 um, macro
+to 42.31, channel to 62.31, macro to 79.03, macro to 95.75, channel to 115.75, macro to 132.47,
+then the east strip to 158.06. The two rows take 168 um of height, which leaves a central band of
+69.1 um.
 
 The channels carry the pins of two macros, 534 signal pins in all. The vertical tracks of M3, M5
 and M7 in 20 um number about 1,280, so the channel uses about 42% of them before the power
 straps (estimate, from the abstract's pin positions).
 
-The tag macros form two groups of eight in the band, beside the way select. The west group holds
-the tag macros of ways 0, 1, 4 and 5, and the east group those of ways 2, 3, 6 and 7, so that each
-lies between its own data macros. A group is two rows of four in facing pairs, with the same four
-orientations as the data macros and a channel of about 6 um, about 34 x 25 um in all.
+The tag macros form two groups of eight in the middle of the band, 10.8 um apart across the
+centre line, with the way select between them. The west group, under ways 1 and 5, holds the tag
+macros of ways 0, 1, 4 and 5, and the east group, under ways 2 and 6, those of ways 2, 3, 6 and 7.
+A group is two columns of four rows, about 11.0 x 45.4 um. A row holds the high and the low macro
+of one way, in R0 and MY so that their pins face out of the group, and the north ways sit above
+the south ways.
 
-Every macro has a placement halo of 1 um. Partial blockages keep the placer thin at the mouths of
-the pin channels, where the channel wires turn into the band.
+Every macro has a placement halo of 1.08 um. Soft blockages keep global placement out of the
+mouths of the pin channels, where the channel wires turn into the band, while repair buffers may
+still use them.
 
 Regions
 -------
 
 .. code-block:: text
 
-                       north pins over the two strips
+                                   north pins
            +-------+---------------------------------------------+-------+
            |       | way 0  |chan| way 1  | way 2  |chan| way 3  |       |
            |       | R180   |chan| MX     | R180   |chan| MX     |       |
@@ -284,28 +361,30 @@ Regions
      - contents
      - cells, um2 (estimate)
    * - central band
-     - 9,730
+     - 10,921
      - microtag array and way select in the middle, micro-DTLB, load pipes and gather west of it,
        tag macros beside the way select, spare cells
-     - 4,000
+     - 4,100
    * - west strip
-     - 3,970
+     - 4,299
      - load request registers, response queues, store pipe, register port at the north end
-     - 1,300
+     - 1,550
    * - east strip
-     - 3,970
+     - 4,299
      - fill, eviction and probe buffers
-     - 2,200
+     - 2,800
    * - channels, 4 x 20 x 84
      - 6,720
      - repeaters of the read and write data buses, since the channels are kept mostly for
        routing
-     - 250
+     - 300
 
-The densest region is the east strip at about 55%, and the band is at about 45% after the tag
-macros. The band alone would not hold the logic with hold buffers on the macro inputs (R10 of the
-design review), which is why the strips carry the port and buffer logic and the macros get an
-early clock.
+The cell areas of the regions are the plan's estimates scaled by the synthesized flop counts of
+their units. The densest region is the east strip at about 65%, and the band is at about 41%
+after the tag macros. The band alone would not hold the logic with hold buffers on the macro
+inputs (R10 of the design review), which is why the strips carry the port and buffer logic and
+the macros get an early clock. In the placed design the tightest global-route cell is at 120%,
+at the west edge of the east tag group, beside the way select.
 
 The result buses run over the macros on M5 to M7, because the macros block M1 to M4. Each data
 macro sends its 128 read data bits towards the gather in the band. Read data leaves the far end of
@@ -324,25 +403,26 @@ Pins
      - groups
    * - west
      - 600
-     - M4
-     - ``ld0_*``, ``ld1_*`` on the band's height, ``st_*`` and ``ld_wake_*`` south of them
+     - M4, M6
+     - ``ld0_*``, ``ld1_*``, ``ld_wake_*`` and ``st_*``
    * - east
      - 534
-     - M4
+     - M4, M6
      - ``l2_*``
    * - north
      - 223
      - M5, M7
-     - ``tlb_*`` and ``rp_*`` over the west strip, and clocks, resets, ``scan_*`` and
-       ``test_mode`` over the east strip
+     - ``clk`` at the middle, ``scan_in`` and ``scan_out`` of chains 0 to 14 in pairs at the head of
+       15 equal columns, and ``tlb_*``, ``rp_*``, ``rst_n``, ``scan_en``, ``test_mode`` and the
+       pins of chain 15
    * - south
      - 0
      -
      -
 
-The north pins stay over the strips because M5 over the north macro row carries the macro grid.
-The 47 um of the two strips hold about 980 M5 tracks, and 223 pins need about 890 at one pin to
-four tracks, with M7 as the spare layer.
+The clock and the scan pins of chains 0 to 14 are fixed first. The pin placer puts the others
+near the cells they connect to, and keeps ``rp_*`` together with the pins of chain 15, which holds
+the register port's flops.
 
 Power grid
 ----------
@@ -488,12 +568,14 @@ registered page number, parity) is about 450 ps and stays shorter.
 Clock tree and gating
 ---------------------
 
-``clk`` and ``rp_clk`` each have their own tree. The skew target is 30 ps apart from the 60 ps
-macro offset. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``l1d_clock_gate``. Wide registers that
-load rarely are the ones to gate (microtag rows, fill and eviction buffer entries, response queue
-entries, micro-DTLB entries), and synthesis may infer further gates. ``test_mode`` holds every gate
-open through its test enable. Every gate is also held open while its domain is in reset, so that
-the reset reaches the gated flops.
+``clk`` and ``rp_clk`` each have their own tree. The skew target is 30 ps apart from the 60 ps macro
+offset. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``l1d_clock_gate``. Wide registers that load
+rarely are gated, 127 gates in all: the 64 microtag rows, the chunks of the fill, eviction and probe
+buffers and their input or output registers, the store queue entries and the merge register, the
+stage registers, response queue entries and output registers of the load pipes, the result gather
+and the data write register. The eight micro-DTLB entries are not gated, and synthesis adds no
+gates. ``test_mode`` holds every gate open through its test enable. Every gate is also held open
+while its domain is in reset, so that the reset reaches the gated flops.
 
 
 Resets and tag sweep
@@ -514,9 +596,9 @@ Scan
 ====
 
 The scan flops are swapped in after the floorplan and stitched by location after the first global
-placement, in 16 chains. Chains 0 to 14 hold the ``clk`` flops, about 930 each, and chain 15 holds
-the ``rp_clk`` flops of ``l1d_regs``, about 110. A load of the longest chain takes about 9.3 us
-at 10 ns. No chain crosses between the clocks, so lockup latches are needed only where a chain
+placement, in 16 chains. Chains 0 to 14 hold the ``clk`` flops, 1,035 or 1,036 each, and chain 15
+holds the 80 ``rp_clk`` flops of the register port. A load of the longest chain takes 10.4 us at
+10 ns. No chain crosses between the clocks, so lockup latches are needed only where a chain
 joins two parts of one tree whose arrival differs by more than the shift hold margin. The macros
 are not in the chains, so their early clock does not matter in ``shift``. No chain ends on the
 first stage of a synchronizer, because that flop should drive only its second stage next to it and
@@ -531,9 +613,10 @@ adds one priority flop that alternates the winner after each conflict, about 30 
 bank-select path among the macros. The macros, pins, outline and clock tree are frozen, and at
 most 300 existing instances may move.
 
-For it, four spare clusters are placed beside the way select in the band, before global
-placement, and fixed. Each holds two scan flops and about 20 gates (NAND2, NOR2, inverters,
-XOR2, AOI22, OAI22) with tied inputs. The ECO connects one spare flop to an existing clock leaf
+For it, four spare clusters are placed in the band around the way select, 10 um north and south
+of the core centre and 28 um west and east of it, before global placement, and fixed. Each holds
+one scan flop and 12 gates (three NAND2, two NOR2, two inverters, AOI22, OAI21, AND2, OR2 and
+XOR2) with tied inputs. The ECO connects one spare flop to an existing clock leaf
 and scan chain. Sign-off of the ECO uses ``signoff/bermuda_l1d_eco.toml`` with the same limits and
 a ``[frozen]`` table on the base routed database.
 
@@ -561,4 +644,5 @@ Verification and sign-off
   control output is unknown. Flat timing across a hierarchy does not apply, because the block is
   one flat level.
 
-Nothing above has been run yet. Results and run records go to runs/.
+The results of the bench, the models and the flow through placement are in the design review
+table. Run records are kept in runs/.
