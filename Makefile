@@ -11,13 +11,15 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 
+floorplan: synth
+
 # FUNCTION
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 model:
 	bash model/run.sh
@@ -25,7 +27,7 @@ model:
 # CHECKS ON THE PLACED DESIGN
 
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
