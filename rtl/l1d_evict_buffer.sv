@@ -228,6 +228,16 @@ module l1d_evict_buffer (
   end
 
   // CHECKS
-  a_no_alloc_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(alloc && full));
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_alloc_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(alloc && full));
 
 endmodule

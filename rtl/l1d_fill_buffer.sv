@@ -380,6 +380,7 @@ module l1d_fill_buffer (
   logic [7:0]  exclude_all;
   logic [7:0]  way_free;
   logic        result_alias;
+  logic        result_rewrite;     // rule 1 changes the way's microtag
   logic [2:0]  result_way;
   logic [7:0]  result_way_hot;
   logic        result_clear;
@@ -465,6 +466,9 @@ module l1d_fill_buffer (
       result_way = lowest8(way_free);
     end
   end
+
+  // A way that holds the line under the entry's own valid microtag completes rule 1 uncounted.
+  assign result_rewrite = ~way_utag_equal[lowest8(way_equal)];
 
   assign result_way_hot = 8'(1) << result_way;
   assign result_clear = way_present[result_way] | way_bad[result_way];
@@ -767,7 +771,7 @@ module l1d_fill_buffer (
       complete_valid <= complete_now;
       ld_wake_valid <= complete_valid;
       l2_fill_credit <= |release_credit;
-      mispredict <= decide_grant & result_alias;
+      mispredict <= decide_grant & result_alias & result_rewrite;
       parity_event <= decide_grant & |way_bad;
     end
   end
@@ -811,7 +815,17 @@ module l1d_fill_buffer (
   end
 
   // CHECKS
-  a_one_release : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (release_credit & (release_credit - 4'd1)) == 4'd0);
-  a_fill_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(fill_in_valid && (!valid[fill_in_id] || !req_sent[fill_in_id])));
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_release : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (release_credit & (release_credit - 4'd1)) == 4'd0);
+  a_fill_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(fill_in_valid && (!valid[fill_in_id] || !req_sent[fill_in_id])));
 
 endmodule

@@ -403,7 +403,17 @@ module l1d_load_pipe (
   assign busy = u_valid | m_valid | r_valid;
 
   // CHECKS
-  a_inflight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) inflight <= 3'd5);
-  a_verdict_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rsp_valid && rsp_hit && rsp_replay));
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_inflight_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) inflight <= 3'd5);
+  a_verdict_unique : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(rsp_valid && rsp_hit && rsp_replay));
 
 endmodule

@@ -356,7 +356,17 @@ module l1d_macro_arb (
   end
 
   // CHECKS
-  a_probe_not_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sweeping && (probe_tag_valid || probe_data_valid)));
-  a_fill_not_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(sweeping && (fill_tag_valid || fill_data_valid)));
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_probe_not_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(sweeping && (probe_tag_valid || probe_data_valid)));
+  a_fill_not_in_sweep : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(sweeping && (fill_tag_valid || fill_data_valid)));
 
 endmodule

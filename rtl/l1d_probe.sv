@@ -400,6 +400,16 @@ module l1d_probe (
   end
 
   // CHECKS
-  a_probe_type : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && l2_probe_type[1]));
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_probe_type : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(accept && l2_probe_type[1]));
 
 endmodule

@@ -177,28 +177,18 @@ module l1d_regs (
   end
 
   // Error log
-  logic        log_held;
-  logic        log_held_uncorrectable;
-  logic [11:0] log_held_fields;      // set, way, macro, syndrome
+  // An event loads only the defined fields, and only while bit 31 is clear.
   logic [31:0] log_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      log_held               <= 1'b0;
-      log_held_uncorrectable <= 1'b0;
-      log_held_fields        <= '0;
+      log_word <= '0;
     end else if (write_log) begin
-      log_held               <= command_wdata[31];
-      log_held_uncorrectable <= command_wdata[30];
-      log_held_fields        <= command_wdata[15:4];
-    end else if (log_valid && !log_held) begin
-      log_held               <= 1'b1;
-      log_held_uncorrectable <= log_uncorrectable;
-      log_held_fields        <= {log_set, log_way, log_macro, log_syndrome};
+      log_word <= command_wdata;
+    end else if (log_valid && !log_word[31]) begin
+      log_word <= {1'b1, log_uncorrectable, 14'd0, log_set, log_way, log_macro, log_syndrome, 4'd0};
     end
   end
-
-  assign log_word = {log_held, log_held_uncorrectable, 14'd0, log_held_fields, 4'd0};
 
   // Read data
   always_ff @(posedge clk) begin

@@ -540,7 +540,17 @@ module l1d_store_pipe (
   end
 
   // CHECKS
-  a_one_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_pins && miss_done));
-  a_count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count <= 3'd4);
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_one_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(write_pins && miss_done));
+  a_count_bound : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) count <= 3'd4);
 
 endmodule

@@ -86,6 +86,16 @@ module l1d_utag (
   end
 
   // CHECKS
+  // The checks wait for the first reset, because the state is unknown until it has acted.
+  // Nothing else reads this flop, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   function automatic logic unique_row(input logic [7:0][8:0] row);
     logic result;
     result = 1'b1;
@@ -99,8 +109,8 @@ module l1d_utag (
     return result;
   endfunction
 
-  a_unique_op_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unique_row(op_row));
-  a_unique_read0_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unique_row(read0_row));
-  a_unique_read1_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) unique_row(read1_row));
+  a_unique_op_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) unique_row(op_row));
+  a_unique_read0_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) unique_row(read0_row));
+  a_unique_read1_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) unique_row(read1_row));
 
 endmodule
