@@ -598,8 +598,8 @@ all eight ways of the set. For a load it chooses a way in this order:
 For a store miss the victim is the way that holds the line. A line in S is invalidated and
 requested with Upgrade. A line in E or M (found again after a lookup that missed for bad parity,
 or installed since the store's lookup) is invalidated, evicted when it is in M, and requested with
-GetM. When the line is absent, the victim is chosen by steps 3 and 4. The testbench treats the
-pseudo-LRU choice as free among the allowed ways.
+GetM. When the line is absent, the victim is chosen by steps 3 and 4, as defined under
+Replacement order.
 
 Every victim, clean or dirty, is invalidated (state I, microtag invalid) when its way is reserved,
 before its data is read and after any store that holds the set has written. A dirty victim's four
@@ -617,6 +617,57 @@ installed under it. Without such a load the line is installed with the microtag 
 first load to the line misses once, and step 1 rewrites the microtag without an L2 request.
 
 A probe that invalidates a line also clears its microtag valid bit.
+
+Replacement order
+-----------------
+
+Step 3 takes the lowest-numbered invalid way. Step 4 uses a tree pseudo-LRU of seven bits for
+each set, which the core reset clears. Node 0 chooses between ways 0 to 3 and ways 4 to 7. Nodes
+1 and 2 choose between the two pairs of the lower and of the upper half, and nodes 3 to 6 choose
+within the pairs 0-1, 2-3, 4-5 and 6-7. A node bit of 1 points at the higher-numbered side.
+
+A touch of a way points the three nodes on its path away from it and leaves the other four
+nodes unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - touched way
+     - bits written
+   * - 0
+     - node 0 = 1, node 1 = 1, node 3 = 1
+   * - 1
+     - node 0 = 1, node 1 = 1, node 3 = 0
+   * - 2
+     - node 0 = 1, node 1 = 0, node 4 = 1
+   * - 3
+     - node 0 = 1, node 1 = 0, node 4 = 0
+   * - 4
+     - node 0 = 0, node 2 = 1, node 5 = 1
+   * - 5
+     - node 0 = 0, node 2 = 1, node 5 = 0
+   * - 6
+     - node 0 = 0, node 2 = 0, node 6 = 1
+   * - 7
+     - node 0 = 0, node 2 = 0, node 6 = 0
+
+Two kinds of event touch a way:
+
+* A load hit on either port touches the way it hit. The touch is in the tree by the cycle in
+  which the hit response is valid. Misses and replays touch nothing.
+* A fill buffer entry that completes touches its way, which is the installed way for a fill and
+  the way found by step 1 otherwise. The touch is in the tree by the cycle of the entry's wake
+  pulse.
+
+Stores, probes, evictions and victim choices touch nothing. Touches of one cycle apply in the
+order port 0, port 1, fill buffer, so the last of them decides a node that they share.
+
+The victim walk starts at node 0 and goes down to a way, at each node to the side that the bit
+points at. When every way on that side is excluded, it goes to the other side instead. The
+excluded ways are those that step 4 does not allow. When that would exclude all eight ways,
+only the ways reserved by other entries of the set are excluded. For example, after touches of
+ways 0 to 7 in that order the victim is way 0, and after touches of ways 7 down to 0 it is way 7.
 
 Tag parity
 ----------

@@ -2359,6 +2359,223 @@ module l1d_tb;
     case_end("c5_tag_parity");
   endtask
 
+  // Eight dirty lines fill one set. Each round touches all eight ways by load hits in a
+  // known order, then a store miss and a load miss each evict the line in the way that the
+  // tree points at. One load hit between the two misses turns the walk into the half that
+  // the store's fill has just touched.
+  localparam logic [5:0] PLRU_SET = 6'd56;
+
+  page_t plru_resident[WAYS];
+
+  task automatic plru_touch_pair(logic [47:0] first, logic [47:0] second);
+    int serial[2];
+    serial[0] = push_load(0, first, 3'd4);
+    serial[1] = push_load(1, second, 3'd4);
+    wait_load(serial[0]);
+    wait_load(serial[1]);
+  endtask
+
+  task automatic plru_replace(int expected, page_t newcomer, bit by_store, string what);
+    int evictions[WAYS];
+    int evicted;
+    for (int w = 0; w < WAYS; w++) evictions[w] = eviction_count(line_of(plru_resident[w], PLRU_SET));
+    if (by_store) begin
+      push_store(physical(newcomer, PLRU_SET, 0), random_chunk(), 16'hFFFF);
+      wait_stores();
+    end else begin
+      load_until_hit(0, compose(newcomer, PLRU_SET, 0, 0));
+    end
+    drain();
+    evicted = -1;
+    for (int w = 0; w < WAYS; w++)
+      if (eviction_count(line_of(plru_resident[w], PLRU_SET)) != evictions[w]) evicted = (evicted < 0) ? w : 99;
+    if (evicted != expected)
+      fail($sformatf("%s evicted way %0d, the pseudo-LRU victim is way %0d", what, evicted, expected));
+    plru_resident[expected] = newcomer;
+  endtask
+
+  task automatic case_plru_order();
+    logic [6:0]  tree;
+    int          order[5][WAYS];
+    int          ports[5][WAYS];
+    int          between[5];
+    int          victim;
+    int          other;
+    longint      start;
+    response_record_t touches[$];
+    case_begin();
+    order = '{'{0, 1, 2, 3, 4, 5, 6, 7}, '{7, 6, 5, 4, 3, 2, 1, 0}, '{5, 2, 4, 0, 3, 7, 6, 1},
+              '{6, 4, 1, 0, 3, 5, 2, 7}, '{6, 1, 3, 4, 0, 7, 5, 2}};
+    ports = '{'{0, 1, 0, 1, 0, 1, 0, 1}, '{1, 1, 1, 1, 1, 1, 1, 1}, '{0, 1, 0, 1, 1, 0, 0, 0},
+              '{1, 1, 1, 0, 0, 1, 0, 0}, '{0, 1, 0, 1, 0, 1, 0, 1}};
+    between = '{1, 0, 1, 0, 1};
+
+    // one line per way, lowest invalid way first, then every line dirty
+    for (int w = 0; w < WAYS; w++) begin
+      plru_resident[w] = case_page(15, 16'(w));
+      load_until_hit(w % 2, compose(plru_resident[w], PLRU_SET, 0, 0));
+    end
+    for (int w = 0; w < WAYS; w++) push_store(physical(plru_resident[w], PLRU_SET, 0), random_chunk(), 16'hFFFF);
+    wait_stores();
+    drain();
+
+    for (int round = 0; round < 5; round++) begin
+      start = cycle;
+      if (round < 4) begin
+        for (int k = 0; k < WAYS; k++)
+          load_until_hit(ports[round][k], compose(plru_resident[order[round][k]], PLRU_SET, 1, 0));
+      end else begin
+        // both ports hit in one cycle, and port 1 touches last
+        for (int k = 0; k < WAYS; k += 2)
+          plru_touch_pair(compose(plru_resident[order[round][k]], PLRU_SET, 2, 0),
+                          compose(plru_resident[order[round][k + 1]], PLRU_SET, 2, 0));
+      end
+      drain();
+
+      touches.delete();
+      foreach (response_log[r])
+        if (response_log[r].verdict == 0 && response_log[r].accepted >= start &&
+            response_log[r].line[5:0] == PLRU_SET)
+          touches.push_back(response_log[r]);
+      touches.sort(t) with (t.accepted * 2 + t.port);
+      if (touches.size() != WAYS) fail($sformatf("round %0d hit the set %0d times, not 8", round, touches.size()));
+      tree = '0;
+      foreach (touches[t])
+        for (int w = 0; w < WAYS; w++)
+          if (touches[t].line == line_of(plru_resident[w], PLRU_SET)) tree = plru_touch(tree, w);
+
+      // the store's fill touches its way, the hit then points the root at that half
+      victim = plru_victim(tree, '0);
+      plru_replace(victim, case_page(15, 16'(8 + 2 * round)), 1'b1, $sformatf("round %0d store miss", round));
+      tree = plru_touch(tree, victim);
+      other = -1;
+      foreach (order[round][k])
+        if (order[round][k] / 4 != victim / 4) other = order[round][k];
+      load_until_hit(between[round], compose(plru_resident[other], PLRU_SET, 3, 0));
+      tree = plru_touch(tree, other);
+      victim = plru_victim(tree, '0);
+      plru_replace(victim, case_page(15, 16'(9 + 2 * round)), 1'b0, $sformatf("round %0d load miss", round));
+      push_store(physical(plru_resident[victim], PLRU_SET, 0), random_chunk(), 16'hFFFF);
+      wait_stores();
+      drain();
+    end
+    case_end("plru_order");
+  endtask
+
+  // A tag error in each way in turn. The downgrade rewrites the high word in S with one data
+  // bit flipped, so the following invalidate probe is the first reader of the bad way.
+  localparam logic [5:0] PROBE_PARITY_SET = 6'd58;
+
+  task automatic case_c5_probe_parity();
+    logic [31:0] previous;
+    logic [31:0] value;
+    case_begin();
+    model.register_known[2] = 1'b0;
+    register_write(REGISTER_ERROR_LOG, '0);
+    model.register_known[3] = 1'b0;
+    for (int w = 0; w < WAYS; w++) begin
+      page_t page;
+      page_t ppn;
+      line_t line;
+      int    requests;
+      page = case_page(16, 16'(w + 1));
+      ppn = model.translate(page);
+      line = line_of(page, PROBE_PARITY_SET);
+      load_until_hit(w % 2, compose(page, PROBE_PARITY_SET, 0, 0));
+      requests = request_count(line);
+      register_read(REGISTER_PARITY, previous);
+
+      tag_inject_row = PROBE_PARITY_SET;
+      tag_inject_match = tag_word({STATE_S, ppn[35:19]});
+      tag_inject_flip = 21'h2_0000;
+      tag_inject_applied = 1'b0;
+      tag_inject_armed = 1'b1;
+      push_probe(line, PROBE_DOWNGRADE);
+      drain();
+      tag_inject_armed = 1'b0;
+      if (!tag_inject_applied) begin
+        fail("the tag macro model did not apply the injected error");
+        break;
+      end
+
+      push_probe(line, PROBE_INVALIDATE);
+      drain();
+      if (!model.last_probe_hit.exists(line) || model.last_probe_hit[line])
+        fail($sformatf("a probe matched way %0d, whose tag has a parity error", w));
+      register_read(REGISTER_PARITY, value);
+      if (value != previous + 1)
+        fail($sformatf("parity counter rose by %0d for a probe meeting way %0d, expected 1", value - previous, w));
+      register_read(REGISTER_ERROR_LOG, value);
+      if ({value[31:30], value[15:10], value[9:7], value[6:4]} != {2'b11, PROBE_PARITY_SET, 3'(w), 1'b1, 2'b10} ||
+          value[29:16] != 0 || value[3:0] != 0)
+        fail($sformatf("error log %h after a probe met way %0d", value, w));
+      register_write(REGISTER_ERROR_LOG, '0);
+      model.register_known[3] = 1'b0;
+
+      // the probe left the way in I with good parity, so the line comes back without a count
+      load_until_hit(1 - w % 2, compose(page, PROBE_PARITY_SET, 1, 0));
+      if (request_count(line) != requests + 1) fail($sformatf("way %0d was not invalidated by the probe", w));
+      register_read(REGISTER_PARITY, value);
+      if (value != previous + 1) fail($sformatf("the bad way %0d was counted again after the probe", w));
+    end
+    case_end("c5_probe_parity");
+  endtask
+
+  // Eight lines in every set, each probed out, which clears its microtag, and loaded again
+  // under that microtag. After a core reset the mispredict counters start at zero and no load
+  // may predict a cleared way. The sets go through the three steps as a pipeline.
+  function automatic bit probes_pending(logic [5:0] set);
+    foreach (probe_queue[k])
+      if (probe_queue[k].line[5:0] == set) return 1'b1;
+    foreach (model.probes[k])
+      if (model.probes[k].line[5:0] == set) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic case_utag_valid_all();
+    page_t       pages[WAYS];
+    logic [31:0] value;
+    int          serials[SETS][WAYS];
+    int          requests[line_t];
+    longint      start;
+    case_begin();
+    core_reset(8);
+    wait_up();
+    for (int w = 0; w < WAYS; w++) pages[w] = case_page(17, 16'(8'h31 * w));
+
+    start = cycle;
+    for (int step = 0; step < SETS + 2; step++) begin
+      if (step < SETS)
+        for (int w = 0; w < WAYS; w++) serials[step][w] = push_load(w % 2, compose(pages[w], 6'(step), 0, 0), 3'd4);
+      if (step >= 1 && step <= SETS) begin
+        for (int w = 0; w < WAYS; w++)
+          while (!completed.exists(serials[step - 1][w]) && cycle < start + 20000) @(cycle_done);
+        for (int w = 0; w < WAYS; w++) begin
+          line_t line;
+          line = line_of(pages[w], 6'(step - 1));
+          requests[line] = request_count(line);
+          push_probe(line, PROBE_INVALIDATE);
+        end
+      end
+      if (step >= 2) begin
+        while (probes_pending(6'(step - 2)) && cycle < start + 20000) @(cycle_done);
+        for (int w = 0; w < WAYS; w++) void'(push_load(w % 2, compose(pages[w], 6'(step - 2), 1, 0), 3'd4));
+      end
+    end
+    drain();
+
+    foreach (requests[line])
+      if (request_count(line) != requests[line] + 1) begin
+        fail($sformatf("line %h was not fetched again after its probe", line));
+        break;
+      end
+    register_read(REGISTER_MISPREDICT0, value);
+    if (value != 0) fail($sformatf("mispredict counter 0 is %0d, loads predicted ways with cleared microtags", value));
+    register_read(REGISTER_MISPREDICT1, value);
+    if (value != 0) fail($sformatf("mispredict counter 1 is %0d, expected 0", value));
+    case_end("utag_valid_all");
+  endtask
+
   task automatic test_directed();
     configure_fast();
     model.track_events = 1'b0;
@@ -2377,8 +2594,14 @@ module l1d_tb;
     case_c3_store_miss_on_pending_fill();
     case_c4_tlb_invalidate();
     case_c6_forward_boundary();
-    if (tag_inject_supported) case_c5_tag_parity();
-    else $display("CASE c5_tag_parity not run: the tag macro model takes no injected errors");
+    case_plru_order();
+    if (tag_inject_supported) begin
+      case_c5_tag_parity();
+      case_c5_probe_parity();
+    end else begin
+      fail("the tag macro model takes no injected errors");
+    end
+    case_utag_valid_all();
   endtask
 
   // MAIN

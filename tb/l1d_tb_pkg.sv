@@ -112,4 +112,50 @@ package l1d_tb_pkg;
     return {odd, even, data};
   endfunction
 
+  // PSEUDO-LRU
+  // Seven node bits per set. Node 0 splits the ways in halves, nodes 1 and 2 the halves in
+  // pairs, nodes 3 to 6 the pairs. A bit of 1 points at the higher ways.
+  function automatic logic [6:0] plru_touch(logic [6:0] bits, int way);
+    int first;
+    int span;
+    int node;
+    first = 0;
+    span = WAYS;
+    node = 0;
+    for (int level = 0; level < 3; level++) begin
+      bit upper;
+      upper = way >= first + span / 2;
+      bits[node] = !upper;
+      if (upper) first += span / 2;
+      span /= 2;
+      node = (level == 0) ? 1 + first / 4 : 3 + first / 2;
+    end
+    return bits;
+  endfunction
+
+  function automatic int plru_victim(logic [6:0] bits, logic [7:0] excluded);
+    int first;
+    int span;
+    int node;
+    first = 0;
+    span = WAYS;
+    node = 0;
+    for (int level = 0; level < 3; level++) begin
+      bit upper;
+      bit lower_closed;
+      bit upper_closed;
+      lower_closed = 1'b1;
+      upper_closed = 1'b1;
+      for (int w = first; w < first + span / 2; w++) lower_closed &= excluded[w];
+      for (int w = first + span / 2; w < first + span; w++) upper_closed &= excluded[w];
+      upper = bits[node];
+      if (upper && upper_closed) upper = 1'b0;
+      else if (!upper && lower_closed) upper = 1'b1;
+      if (upper) first += span / 2;
+      span /= 2;
+      node = (level == 0) ? 1 + first / 4 : 3 + first / 2;
+    end
+    return first;
+  endfunction
+
 endpackage
