@@ -3,13 +3,15 @@ CONFIG := signoff/$(TOP).toml
 STAGE := python3 scripts/stage.py
 
 .PHONY: all ci function bench model early check-floorplan check-floorplan-fault scan-flush scan-flush-fault \
-        slvt-share slvt-share-fault signoff clean
+        slvt-share slvt-share-fault signoff check-floorplan-final slvt-share-final \
+        scan-flush-final clean
 
 all: place
 
 include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/route.mk
 
 floorplan: synth
 
@@ -19,7 +21,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out build/signoff/function
 
 model:
 	bash model/run.sh
@@ -50,6 +52,29 @@ slvt-share: place
 slvt-share-fault:
 	! python3 scripts/slvt_share.py tests/cases/slvt_over_limit.def
 	! python3 scripts/slvt_share.py tests/cases/slvt_empty.def
+
+# SIGN-OFF
+# The whole sign-off of the routed design, then the project's own checks. RECORD=--record
+# writes the run's figures to runs/signoff.csv.
+
+FINAL_DEF := $(FLOW_DIR)/final.def
+OWN_CHECKS := check-floorplan-final slvt-share-final scan-flush-final macro-pins grt-overflow clock-report \
+              reset-xsim reset-xsim-netlist
+
+signoff: finish
+	status=0; \
+	signoff run $(CONFIG) -j 8 $(RECORD) --out build/signoff/$(TOP) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+check-floorplan-final: finish
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl
+
+slvt-share-final: finish
+	python3 scripts/slvt_share.py $(FINAL_DEF)
+
+scan-flush-final: finish
+	python3 scripts/scan_flush.py --def $(FINAL_DEF) --build build/checks/scan_flush_final
 
 # LANDING
 

@@ -85,3 +85,14 @@ set_false_path -hold -to $acknowledge_sync -comment "asynchronous acknowledge cr
 # synchronizer stages later in rp_clk, so it is stable when captured.
 set_max_delay 1176 -ignore_clock_latency -from $holding_data -to [get_clocks rp_clk]
 set_false_path -hold -from $holding_data -to [get_clocks rp_clk] -comment "held read data crossing"
+
+# RESETS
+# The resets stay asynchronous at their synchronizers in shift, bounded by one shift cycle since
+# they keep the shift budget of every port. Only the first stage is excepted, and the paths
+# through the test bypass to the registers keep their checks.
+set core_reset_sync [get_pins -hierarchical *u_core_reset.u_sync.stage?0?*/D]
+set port_reset_sync [get_pins -hierarchical *u_port_reset.u_sync.stage?0?*/D]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync -comment "asynchronous core reset"
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rp_rst_n] -to $port_reset_sync
+set_false_path -hold -from [get_ports rp_rst_n] -to $port_reset_sync -comment "asynchronous port reset"

@@ -5,7 +5,6 @@ open_corners 11_placed
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_skew 30
 set macro_lead 60               ;# macro clock pins ahead of the flops that drive them, in ps
 set hold_margin 10
 
@@ -19,21 +18,20 @@ set macro_clock_pins {}
 foreach master [list $data_macro $tag_macro] {
   foreach inst [masters_named $master] {
     set pin [$inst findITerm clk]
-    lappend macro_clock_pins $pin [[$pin getNet] getName]
+    lappend macro_clock_pins $pin
     $pin disconnect
   }
 }
 
 # TREES
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_skew -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
 
 # Trunks, the nets that drive other tree buffers, get double width and spacing.
 create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+  if {[string match clkbuf* [$inst getName]]} {
     lappend tree_cells $inst
   }
 }
@@ -106,46 +104,96 @@ foreach inst $tree_cells {
 }
 puts "free tree taps: [llength $taps]"
 
-# A tap is scored by its arrival against the target plus a toll for the wire to the macro. A
-# second pass moves each macro by the error that the first one left.
-set wire_toll 0.15              ;# ps per um of clock wire to the macro pin
+# Each macro gets a buffer of its own beside its clock pin, fed from a nearby tap whose arrival,
+# with the buffer and its wire, comes nearest the target. Each pass measures what the buffer and
+# wire took and chooses again with that figure.
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set buffer_delay 20             ;# ps, first guess of the buffer and its wire
+set wire_toll 0.2               ;# ps per um of clock wire to the buffer
+set tap_reach 60                ;# um, taps beyond it only if none is nearer
+set macro_passes 3
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-proc hang_macros {targets} {
-  foreach {pin target} $targets {
-    lassign [[$pin getInst] getLocation] px py
-    set best ""
-    set best_cost 1e9
-    foreach tap $::taps {
-      lassign $tap net arrival x y
-      set distance [expr {(abs($x - $px) + abs($y - $py)) / double($::micron)}]
-      set cost [expr {abs($arrival + $::wire_toll * $distance - $target)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $net
-      }
-    }
-    if {[$pin getNet] ne "NULL"} {
-      $pin disconnect
-    }
-    $pin connect $best
+set block [ord::get_db_block]
+
+proc tap_distance {net x y} {
+  set best 1e12
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] tx ty
+    set best [expr {min($best, abs($tx - $x) + abs($ty - $y))}]
   }
-  estimate_parasitics -placement
+  expr {$best / double($::micron)}
 }
 
-set targets {}
-foreach {pin net_name} $macro_clock_pins {
-  lappend targets $pin $macro_target
+set macro_buffers {}
+foreach pin $macro_clock_pins {
+  set inst [$pin getInst]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set name "macro_clock_buffer_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $pin connect $net
+  [$buffer findITerm Y] connect $net
+  set near {}
+  foreach tap $taps {
+    lassign $tap tap_net arrival
+    set distance [tap_distance $tap_net $x $y]
+    if {$distance <= $tap_reach} {
+      lappend near [list $tap_net $arrival $distance]
+    }
+  }
+  if {![llength $near]} {
+    set near [lmap tap $taps { list [lindex $tap 0] [lindex $tap 1] [tap_distance [lindex $tap 0] $x $y] }]
+  }
+  lappend macro_buffers [list $pin $buffer $near]
 }
-hang_macros $targets
-set targets {}
-foreach {pin net_name} $macro_clock_pins {
-  set arrival [arrival_at [[$pin getInst] getName]/clk slow]
-  lappend targets $pin [expr {2 * $macro_target - $arrival}]
+
+set offsets {}
+foreach entry $macro_buffers {
+  dict set offsets [lindex $entry 0] $buffer_delay
 }
-hang_macros $targets
-foreach {pin net_name} $macro_clock_pins {
+for {set pass 0} {$pass < $macro_passes} {incr pass} {
+  set chosen {}
+  foreach entry $macro_buffers {
+    lassign $entry pin buffer near
+    set best ""
+    set best_cost 1e9
+    foreach candidate $near {
+      lassign $candidate net arrival distance
+      set cost [expr {abs($arrival + [dict get $offsets $pin] + $wire_toll * $distance - $macro_target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate
+      }
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex $best 0]
+    dict set chosen $pin $best
+  }
+  estimate_parasitics -placement
+  set errors {}
+  foreach entry $macro_buffers {
+    set pin [lindex $entry 0]
+    lassign [dict get $chosen $pin] net arrival distance
+    set measured [arrival_at [[$pin getInst] getName]/clk slow]
+    dict set offsets $pin [expr {$measured - $arrival - $wire_toll * $distance}]
+    lappend errors [expr {abs($measured - $macro_target)}]
+  }
+  puts [format "macro clock pass %d: worst error %.1f ps" $pass [tcl::mathfunc::max {*}$errors]]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+  lassign $entry pin buffer
   set name [[$pin getInst] getName]/clk
-  puts [format "macro clock %s on %s at %.1f ps" $name [[$pin getNet] getName] [arrival_at $name slow]]
+  puts [format "macro clock %s from %s at %.1f ps" $name [[[$buffer findITerm A] getNet] getName] [arrival_at $name slow]]
 }
 
 # REPAIR
@@ -154,8 +202,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+report_stage clock_tree
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 repair_timing -setup
@@ -164,8 +211,6 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_stage clock_tree_repaired
 connect_supplies
 save_stage 12_cts

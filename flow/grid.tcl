@@ -30,13 +30,15 @@ foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
 # MACRO GRIDS
 # The SRAMs have their supply on M4 stripes under an M1 to M4 obstruction, so M5 straps are laid
 # over each macro and dropped onto the stripes.
-define_pdn_grid -name macros -macro -cells [list $data_macro $tag_macro] -voltage_domains CORE -halo $macro_grid_halo
-dict for {layer strap} $macro_straps {
-  add_pdn_stripe -grid macros -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+foreach {grid cell strap_set} [list data_macros $data_macro $macro_straps tag_macros $tag_macro $tag_macro_straps] {
+  define_pdn_grid -name $grid -macro -cells [list $cell] -voltage_domains CORE -halo $macro_grid_halo
+  dict for {layer strap} $strap_set {
+    add_pdn_stripe -grid $grid -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+      -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  }
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
 }
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

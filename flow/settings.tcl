@@ -58,11 +58,14 @@ set rail_width 0.018
 set straps {
   M5 {width 0.12  spacing 0.072 pitch 2.16  offset 1.08}
   M6 {width 0.288 spacing 0.096 pitch 4.32  offset 1.08}
-  M7 {width 0.544 spacing 0.128 pitch 10.8  offset 2.16}
-  M8 {width 1.6   spacing 1.0   pitch 21.6  offset 4.32}
-  M9 {width 1.6   spacing 1.0   pitch 21.6  offset 4.32}
+  M7 {width 0.544 spacing 0.128 pitch 5.4   offset 2.16}
+  M8 {width 1.6   spacing 1.0   pitch 10.8  offset 4.32}
+  M9 {width 1.6   spacing 1.0   pitch 10.8  offset 4.32}
 }
 set macro_straps {M5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}}
+# The tag macros sit in the busiest part of the band. With two thin straps each they dropped
+# 3.4% at the first sign-off, so they get wider straps at half the pitch.
+set tag_macro_straps {M5 {width 0.192 spacing 0.096 pitch 1.08 offset 0.27}}
 set macro_grid_halo 0.27        ;# less than the row cut, so the rails beside a macro still meet a strap
 set via_cut_pitch {M6 0.078 M8 0.114}   ;# lower layer of the pair, on the deck's via spacing
 

@@ -44,6 +44,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after placement; test_mode only opens clock gates and bypasses reset synchronizers for scan"
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]"]
+reason = "st_addr[3:0] are ignored because st_be selects the bytes of the chunk (interface specification, Stores)"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_probe_type[1]"]
+reason = "L2 sends only probe types 0 and 1, so bit 1 is never set (interface specification, L2 probe port)"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.ack_core"]
+reason = "register port four-phase handshake: the request enters clk and the acknowledge returns to rp_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_write", "u_regs.request_addr", "u_regs.request_wdata"]
+to = ["u_regs.command_write", "u_regs.command_addr", "u_regs.command_wdata"]
+reason = "request fields are held in rp_clk from before the request rises until the acknowledge falls, and clk loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.holding_rdata"]
+to = ["u_regs.rp_rdata"]
+reason = "clk loads the holding register before the acknowledge rises, and rp_clk takes it only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+reason = "core reset asserts asynchronously and is synchronized in clk by l1d_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rp_rst_n"]
+to = ["u_port_reset.u_sync.stage"]
+reason = "register port reset asserts asynchronously and is synchronized in rp_clk by l1d_reset_sync"
+
 # POWER
 
 [power]

@@ -1,0 +1,52 @@
+# SETTINGS
+ROUTE_COMMON  := $(FLOW_COMMON) flow/corners.tcl
+ROUTE_REPORTS := $(FLOW_DIR)/reports
+FINAL_VIEWS   := $(addprefix $(FLOW_DIR)/final.,odb def v gds spef)
+
+export ROUTE_REPORTS
+
+# STAGES
+# As in flow.mk, a stage runs again only when its scripts, settings, constraints or input change.
+# $(call route_stage,NAME,SCRIPT,INPUTS,OUTPUTS,ENVIRONMENT)
+define route_stage
+	@test -n "$(PNR)" || { echo "PNR names no place-and-route tool; tools/tools.mk sets it"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs $(ROUTE_REPORTS)
+	$(FLOW_STAGE) --name $(1) --in $(2) $(ROUTE_COMMON) $(3) --out $(4) -- \
+	  sh -c '$(5) $(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
+endef
+
+.PHONY: cts grt route finish clock-report grt-overflow grt-overflow-fault macro-pins macro-pins-fault \
+        layout-picture
+
+cts: place
+	$(call route_stage,12_cts,flow/cts.tcl,$(FLOW_DIR)/11_placed.odb,$(FLOW_DIR)/12_cts.odb $(FLOW_DIR)/12_cts.def)
+
+grt: cts
+	$(call route_stage,13_grt,flow/route.tcl,$(FLOW_DIR)/12_cts.odb,$(FLOW_DIR)/13_grt.odb $(FLOW_DIR)/13_grt.def,ROUTE_STAGE=global)
+
+route: grt
+	$(call route_stage,14_route,flow/route.tcl,$(FLOW_DIR)/13_grt.odb,$(FLOW_DIR)/14_route.odb $(FLOW_DIR)/14_route.def,ROUTE_STAGE=detailed)
+
+finish: route
+	$(call route_stage,final,flow/finish.tcl,flow/gds_merge.py $(FLOW_DIR)/14_route.odb,$(FINAL_VIEWS))
+
+# REPORTS AND CHECKS
+clock-report: finish
+	$(call route_stage,clock_report,scripts/clock_report.tcl,$(FLOW_DIR)/final.odb,$(ROUTE_REPORTS)/clock_final.rpt,CLOCK_STAGE=final)
+	@cat $(ROUTE_REPORTS)/clock_final.rpt
+
+grt-overflow: grt
+	python3 scripts/grt_overflow.py $(FLOW_DIR)/logs/13_grt.log
+
+grt-overflow-fault:
+	! python3 scripts/grt_overflow.py tests/cases/grt_overflow.log
+
+macro-pins: finish
+	python3 scripts/macro_pins.py --def $(FLOW_DIR)/final.def
+
+macro-pins-fault:
+	! python3 scripts/macro_pins.py --def tests/cases/macro_pins_open.def
+
+# The picture is drawn by OpenROAD, which reads the DEF.
+layout-picture: finish
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
