@@ -65,7 +65,7 @@ set straps {
 set macro_straps {M5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}}
 # The tag macros sit in the busiest part of the band. With two thin straps each they dropped
 # 3.4% at the first sign-off, so they get wider straps at half the pitch.
-set tag_macro_straps {M5 {width 0.192 spacing 0.096 pitch 1.08 offset 0.27}}
+set tag_macro_straps {M5 {width 0.216 spacing 0.096 pitch 1.08 offset 0.27}}
 set macro_grid_halo 0.27        ;# less than the row cut, so the rails beside a macro still meet a strap
 set via_cut_pitch {M6 0.078 M8 0.114}   ;# lower layer of the pair, on the deck's via spacing
 
