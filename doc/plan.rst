@@ -265,20 +265,29 @@ Synthesis itself reports 20,679 um2, because it counts the macros at their libra
    * - outline
      - value
    * - die
-     - 162.40 x 241.45 um
+     - 162.50 x 241.58 um (39,257 um2)
    * - core
-     - 158.06 x 237.06 um (2,927 sites of 0.054 um, 878 rows of 0.27 um), 37,469 um2
+     - 158.17 x 237.06 um (878 rows of 0.27 um), 37,495 um2
    * - die edge to core
      - 2.16 um
    * - utilization at the floorplan
-     - 56.0%
+     - 56.1%
    * - aspect
      - 1.5, long edges west and east
 
 The scan swap raises the movable standard-cell area to 9,907 um2. With placement repair and the
 fixed taps and spare cells, the placed design takes 61.2% of the core. Hold buffers and the clock
-tree come on top and are covered by the free area below. The outline joins the sign-off limits
-at RTL freeze.
+tree come on top and are covered by the free area below.
+
+RTL freeze
+----------
+
+The RTL is frozen at this revision. The outline above comes from the frozen netlist (52,664
+cells, 15,632 registers) at the starting utilization of 56%: a die of 162.50 x 241.58 um and a
+core of 158.17 x 237.06 um (37,495 um2). The earlier table of areas was made from the first
+8-entry netlist (52,356 cells), whose core was 158.06 x 237.06 um. From now on an RTL change
+needs a reason from a report, a review or a failing test, and the sign-off configuration holds
+the die and core areas as goals.
 
 Macro placement
 ---------------

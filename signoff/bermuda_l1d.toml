@@ -93,3 +93,13 @@ reason = "register port reset asserts asynchronously and is synchronized in rp_c
 
 [power]
 workload = "test=workload"
+
+# OUTLINE AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"
+max = 39300
+
+[[goal]]
+figure = "core_area_um2"
+max = 37500

@@ -1,0 +1,31 @@
+Runs
+====
+
+One line for each run that decided something. Times are in ps, areas in um2. Setup is at the
+slow corner (SS) and hold at the fast corner (FF) unless noted. Figures that rest on the SRAMs'
+typical-only timing views are estimates.
+
+=== ============================ ============= ======== ===== ============ ======== ========= ==============
+#   Run                          Stage reached WNS      TNS   Hold WNS     Overflow DRC       Area
+=== ============================ ============= ======== ===== ============ ======== ========= ==============
+1   16-entry micro-DTLB          synthesis     met [a]  n/a   n/a          n/a      n/a       21,192 [b]
+2   8-entry micro-DTLB           synthesis     met [a]  n/a   n/a          n/a      n/a       20,679 [b]
+3   first placement              placement     +56.0    0     -6.7 [c]     0        n/a       22,845 (61%)
+4   layout A, whole sign-off     GDS           +12.3    0     -17.2 [d]    0        0         11,400 [e]
+5   layout B, partial sign-off   GDS           +31.6    0     +1.7         0        0         not judged
+6   layout C, whole sign-off     GDS           RUN6_WNS 0     RUN6_HOLD    RUN6_OVF RUN6_DRC  RUN6_AREA
+=== ============================ ============= ======== ===== ============ ======== ========= ==============
+
+[a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
+(run 2) to spare. [b] Synthesized cell area with the 24 macros. [c] Ideal clocks, before the
+clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; func FF was
+-7.2. [e] Standard-cell area without fill, taps or macros; utilization 63.6%.
+
+Records
+-------
+
+- ``synth_first.rst``: runs 1 and 2, the cell count and the micro-DTLB size.
+- ``placement_first.rst``: run 3.
+- ``first_signoff.rst``: runs 4 and 5.
+- ``signoff_c.rst``: run 6.
+- ``signoff.csv``: the figures that the sign-off command recorded, from run 6.
