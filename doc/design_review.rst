@@ -26,8 +26,12 @@ The results below come from these runs of this revision.
    * - flow through placement and global route
      - the floorplan check passes on the placed DEF. Placement starts at 56% and ends at 61%, and
        global route has zero overflow with the tightest global-route cell at 120%.
-   * - clock tree and routed runs
-     - not yet reported
+   * - clock tree and routed runs (layout C, runs/runs.rst)
+     - the SRAMs are clocked 64 ps ahead of their driving flops on average at SS (49 to 93 ps)
+       and 40 ps at FF (21 to 62 ps), with no hold buffer on a macro input and 6,951 hold
+       buffers in all, mostly on scan-in pins. Every one of the 2,952 macro signal pins is
+       routed, and detailed routing ends with no violation. The final global route has 4 tracks
+       of overflow (0 on layout A).
 
 The result column says "shown" only where every run that covers the fix has passed, and names
 what is still pending otherwise.
@@ -133,8 +137,8 @@ what is still pending otherwise.
        shared channel. The floorplan check holds these four orientations.
      - floorplan check in CI; placement run (global-route overflow zero); routed run (every
        macro pin reached)
-     - The floorplan check passes on the placed DEF, and global route after placement has zero
-       overflow. Every macro pin reached is pending the routed run.
+     - shown. The floorplan check passes on the placed and the routed DEF, global route after
+       placement has zero overflow, and all 2,952 macro signal pins are routed (layout C).
    * - R10
      - high
      - The core is about 153 x 230 um. Two macro rows of 84 um leave a band of 62 um (about
@@ -146,7 +150,9 @@ what is still pending otherwise.
        ahead of their driving flops instead of buffering hold.
      - placement run (density map, global-route overflow); routed run (hold buffer count)
      - Placement starts at 56% and ends at 61%, with global-route overflow 0 and the tightest
-       global-route cell at 120%. The hold buffer count is pending the clock tree run.
+       global-route cell at 120%. After routing, 6,951 hold buffers, none on a macro input, and
+       63.5% utilization. The final global route's 4 tracks of overflow (layout C) are still
+       open.
    * - C1
      - high
      - The way reserved for the fill of line B holds clean line A. A store to A hits, makes it M

@@ -15,7 +15,7 @@ define route_stage
 	  sh -c '$(5) $(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
-.PHONY: cts grt route finish clock-report grt-overflow grt-overflow-fault macro-pins macro-pins-fault \
+.PHONY: cts grt route hold-eco finish clock-report grt-overflow grt-overflow-fault macro-pins macro-pins-fault \
         layout-picture
 
 cts: place
@@ -26,6 +26,10 @@ grt: cts
 
 route: grt
 	$(call route_stage,14_route,flow/route.tcl,$(FLOW_DIR)/13_grt.odb,$(FLOW_DIR)/14_route.odb $(FLOW_DIR)/14_route.def,ROUTE_STAGE=detailed)
+
+# Hold is repaired once more on the extracted route. The chain to finish still reads 14_route.
+hold-eco: route
+	$(call route_stage,15_hold_eco,flow/hold_eco.tcl,$(ROUTE_REPORTS)/14_route.spef $(FLOW_DIR)/14_route.odb,$(FLOW_DIR)/15_hold_eco.odb $(FLOW_DIR)/15_hold_eco.def)
 
 finish: route
 	$(call route_stage,final,flow/finish.tcl,flow/gds_merge.py $(FLOW_DIR)/14_route.odb,$(FINAL_VIEWS))
