@@ -13,13 +13,14 @@ typical-only timing views are estimates.
 3   first placement              placement     +56.0    0     -6.7 [c]     0        n/a       22,845 (61%)
 4   layout A, whole sign-off     GDS           +12.3    0     -17.2 [d]    0        0         11,400 [e]
 5   layout B, partial sign-off   GDS           +31.6    0     +1.7         0        0         not judged
-6   layout C, whole sign-off     GDS           RUN6_WNS 0     RUN6_HOLD    RUN6_OVF RUN6_DRC  RUN6_AREA
+6   layout C, whole sign-off     GDS           +32.5    0     -20.7        4        0         11,390 [e]
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
 (run 2) to spare. [b] Synthesized cell area with the 24 macros. [c] Ideal clocks, before the
 clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; func FF was
--7.2. [e] Standard-cell area without fill, taps or macros; utilization 63.6%.
+-7.2. [e] Standard-cell area without fill, taps or macros; utilization 63.6% (run 4) and 63.5%
+(run 6).
 
 Records
 -------
