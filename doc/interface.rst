@@ -514,7 +514,7 @@ The verdict is decided by the first rule below that applies.
    for the page unless a refill is outstanding.
 2. Replay when the load's microtag matches a valid microtag of the set and the predicted way's
    data macro or tag macros are not granted to it. This happens when both ports predict the same
-   way in one cycle (port 1 loses, even when port 0 loses the way as well), or when a probe,
+   way in one cycle (the port without priority loses, see below), or when a probe,
    fill, eviction or store takes either the way's data macro or its tag macros in that cycle.
 3. Hit when the microtag matches, the predicted way's tag equals the page number from the
    micro-DTLB, its state is not I and both of its tag words have good parity.
@@ -526,9 +526,19 @@ The verdict is decided by the first rule below that applies.
    c. Replay when all four entries are in use.
    d. Miss naming a newly allocated entry otherwise.
 
-When the base revision sees both ports predict the same way in one cycle, port 0 always wins.
-The ECO revision adds one priority flop. It resets to port 0, and the other port gets priority
-after every cycle in which both ports predicted the same way.
+Both revisions decide rule 2 for two loads that predict the same way in one cycle as follows.
+
+* Base revision: port 0 always has priority.
+* ECO revision: one flop names the port with priority. The core reset sets it to port 0. It
+  changes to the other port at the end of every conflict cycle and holds otherwise. A conflict
+  cycle is one in which both ports predict the same way and no probe, fill, eviction or store
+  takes that way's data macro or tag macros. A cycle in which both ports predict a way that an
+  engine takes is not a conflict, because both loads replay. Port 1 therefore wins every second
+  conflict and never loses two conflicts in a row. A load predicts a way when its microtag
+  matches that way's valid microtag, whatever rule 1 decides for it.
+
+In both revisions the port without priority replays whenever the port with priority predicts
+the same way, even when that port loses the way as well.
 
 Acceptance, ordering and latency
 --------------------------------

@@ -91,3 +91,12 @@ min = 0.495
 [[goal]]
 figure = "bench_fill_rate"
 min = 0.2475
+
+# OUTLINE AT RTL FREEZE
+# The frozen netlist's cells and macros at the starting utilization of 56%, on a 1.5:1 die with
+# its core margin.
+
+[[goal]]
+figure = "die_area_um2"
+min = 38900
+max = 39300
