@@ -2,10 +2,9 @@
 Bermuda-L1D design review
 =========================
 
-The plan was reviewed before design work by engineers who had no part in it and had only the
-requirements and the plan. They worked concrete cases through it (area and pin counts against the
-floorplan, timing budgets, clock and power plans, and the design's own hazards) and reported only
-faults they could show. Rows R1 to R10 are that review. Rows C1 to C6 come from a second review of
+The plan was reviewed before design work from the requirements and the plan alone. The review
+worked concrete cases through it (area and pin counts against the floorplan, timing budgets,
+clock and power plans, and the design's own hazards) and reported only faults it could show. Rows R1 to R10 are that review. Rows C1 to C6 come from a second review of
 the revised plan. Every fault is fixed in the specification (doc/plan.rst, doc/interface.rst).
 Later work that changes the architecture gets the same review.
 

@@ -44,22 +44,31 @@ Logic
 
 The change adds the flop, an eight-way OR, an XOR and two gates a way in the grant terms, about
 30 cells. ``l1d_way_select`` gains ``clk`` and ``rst_n`` inputs, which the top connects to
-``clk`` and the synchronized core reset. ``port1_first`` feeds the grant terms, so the U stage from
-the microtag flops to the data macros' ``ce_in`` and ``addr_in`` gets one more gate level on the
-port that does not have priority. The flop itself starts its path at a register, so it is not on
-the microtag compare path.
+``clk`` and ``core_rst_n``, the reset that every other core flop takes (it bypasses the
+synchronizer in ``test_mode``).
+
+Both ports' grants now depend on both ports' compare results, so each ``hit0`` and ``hit1`` term
+drives the other port's grant too. The U stage from the microtag flops to ``ce_in`` and
+``addr_in`` of the data macros and both tag macros of each way changes on both ports, while the
+macro enables themselves (``hit0 | hit1`` of a way not held by an engine) keep their logic. The
+base revision's routed worst setup slack of this group at SS is the budget. Each new grant term
+fits one complex gate (``grant1 = ~(~hit1 | busy | (hit0 & ~port1_first))``, an AOI211 with
+an inverter), so the depth grows by at most one level. The flop starts its path at a register
+and is not on the compare path.
 
 Physical change
 ===============
 
 * The patched RTL is synthesized as the base is. The new flop and the changed grant cones are
   copied into the routed base database, and the replaced cells are removed.
-* New cells are placed beside the way select, in the spare clusters where their gates fit.
+* Each way's new grant gates are placed at or next to the cells they replace, so that the
+  wires to that way's macros stay short. The flop, the eight-way OR and the XOR are placed
+  beside the way select, using the spare cells of the nearest cluster where their function fits.
 * The new flop is clocked from an existing leaf buffer of the ungated ``clk`` tree that drives
   flops next to it, and is inserted into an existing scan chain between two neighbours.
-* Cells are legalized with every other cell locked, timing is repaired on the touched paths, the
-  touched nets are routed again, and fill, the final database, DEF, netlist, SPEF and GDS are
-  written again.
+* Cells are legalized with every cell locked except the new and resized ones and their
+  neighbours within a few rows, timing is repaired on the touched paths, the touched nets are
+  routed again, and fill, the final database, DEF, netlist, SPEF and GDS are written again.
 * At most 300 existing instances may move. Everything else the base revision fixed stays.
 
 Sign-off
@@ -68,5 +77,7 @@ Sign-off
 ``signoff/bermuda_l1d_eco.toml`` includes the same locked limits as the base. Its ``[frozen]``
 table starts from the base routed database and keeps pins, pin order, outline and the clock
 tree, with the new flop's clock pin listed under ``except``. Its own goals are ``cells_moved``
-at most 300 and the workload's ``FIGURE conflict_share``, port 1's share of the conflicts it
-decided, near one half.
+at most 300 and the workload's ``FIGURE conflict_share``, port 1's share of the conflicts whose
+winner the workload saw, between 0.45 and 0.55. The macros are not in ``[frozen]``, since
+placement there would forbid every move; the floorplan check run on the ECO layout holds each
+macro to its base place and orientation.

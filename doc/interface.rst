@@ -531,14 +531,20 @@ Both revisions decide rule 2 for two loads that predict the same way in one cycl
 * Base revision: port 0 always has priority.
 * ECO revision: one flop names the port with priority. The core reset sets it to port 0. It
   changes to the other port at the end of every conflict cycle and holds otherwise. A conflict
-  cycle is one in which both ports predict the same way and no probe, fill, eviction or store
-  takes that way's data macro or tag macros. A cycle in which both ports predict a way that an
+  cycle is one in which both ports predict the same way and no probe, fill, eviction, store
+  (in its second lookup cycle or its write) or tag sweep takes that way's data macro or tag
+  macros. A store's first lookup cycle takes only tag macros that no load uses. A cycle in which both ports predict a way that an
   engine takes is not a conflict, because both loads replay. Port 1 therefore wins every second
   conflict and never loses two conflicts in a row. A load predicts a way when its microtag
-  matches that way's valid microtag, whatever rule 1 decides for it.
+  matches that way's valid microtag, whatever rule 1 decides for it. The same way means the
+  same way number (one data macro), in any two sets.
 
 In both revisions the port without priority replays whenever the port with priority predicts
-the same way, even when that port loses the way as well.
+the same way, even when that port loses the way as well. The ECO revision alternates per port,
+not per load, so a load that replays and is reissued may meet the same port priority again.
+When both loads of a conflict answer ``replay`` (the winner can replay by rule 1 or rule 4),
+the ports do not show which port won, and the next winner is known only after a conflict in
+which one load answers ``hit`` or ``miss``.
 
 Acceptance, ordering and latency
 --------------------------------
