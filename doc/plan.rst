@@ -265,15 +265,15 @@ Synthesis itself reports 20,679 um2, because it counts the macros at their libra
    * - outline
      - value
    * - die
-     - 162.50 x 241.58 um (39,257 um2)
+     - 161.78 x 242.67 um (39,258 um2), 1.500:1
    * - core
-     - 158.17 x 237.06 um (878 rows of 0.27 um), 37,495 um2
+     - 157.41 x 238.14 um (882 rows of 0.27 um), 37,486 um2
    * - die edge to core
      - 2.16 um
    * - utilization at the floorplan
      - 56.1%
    * - aspect
-     - 1.5, long edges west and east
+     - die 1.5, long edges west and east (core 1.513)
 
 The scan swap raises the movable standard-cell area to 9,907 um2. With placement repair and the
 fixed taps and spare cells, the placed design takes 61.2% of the core. Hold buffers and the clock
@@ -283,9 +283,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at this revision. The outline above comes from the frozen netlist (52,664
-cells, 15,632 registers) at the starting utilization of 56%: a die of 162.50 x 241.58 um and a
-core of 158.17 x 237.06 um (37,495 um2). The earlier table of areas was made from the first
-8-entry netlist (52,356 cells), whose core was 158.06 x 237.06 um. From now on an RTL change
+cells, 15,632 registers, 21,016 um2 with the macros' abstracts) at the starting utilization of
+56%, on a die of 1.5:1. The floorplan script solves for the die width ``w`` from the core area
+``A`` = 21,016 / 0.56 = 37,529 um2 and the margin ``m`` = 2.16 um, (w - 2m)(1.5w - 2m) = A,
+which gives a die of 161.78 x 242.67 um (39,258 um2). Rows snap the core to 157.41 x 238.14 um
+(37,486 um2). An earlier outline held the core, not the die, at 1.5:1 and gave a die of
+162.50 x 241.58 um (1.487:1). The earlier table of areas was made from the first 8-entry netlist
+(52,356 cells). From now on an RTL change
 needs a reason from a report, a review or a failing test, and the sign-off configuration holds
 the die and core areas as goals.
 
@@ -321,11 +325,11 @@ orientations put the pins into the channel and the controls towards the central 
 No macro is rotated by 90 degrees, and the floorplan check holds every macro to these four
 orientations.
 
-A row is 4 x 16.72 + 2 x 20 = 106.88 um wide and is centred, which leaves a strip of 25.6 um at
-the west and east edges. Measured from the west core edge, a row runs: strip to 25.59 um, macro
-to 42.31, channel to 62.31, macro to 79.03, macro to 95.75, channel to 115.75, macro to 132.47,
-then the east strip to 158.06. The two rows take 168 um of height, which leaves a central band of
-69.1 um.
+A row is 4 x 16.72 + 2 x 20 = 106.88 um wide and is centred, which leaves a strip of 25.3 um at
+the west and east edges. Measured from the west core edge, a row runs: strip to 25.27 um, macro
+to 41.99, channel to 61.99, macro to 78.71, macro to 95.43, channel to 115.43, macro to 132.15,
+then the east strip to 157.41. The two rows take 168 um of height, which leaves a central band of
+70.1 um.
 
 The channels carry the pins of two macros, 534 signal pins in all. The vertical tracks of M3, M5
 and M7 in 20 um number about 1,280, so the channel uses about 42% of them before the power
@@ -444,11 +448,52 @@ Signals use M2 to M7. The grid is:
 * M8 and M9 straps that carry the top's power, with the ``VDD`` and ``VSS`` pins on M9
 * macro grids of M5 straps over each macro, dropping to the macro's M4 supply stripes
 
-The static IR drop limit is 3% per rail, 18.9 mV at 0.63 V. The macros draw 8 x 6 mW +
-16 x 0.8 mW = 60.8 mW, or about 97 mA at 0.63 V, and the data rows take 80% of it, so the M5 and
-M6 straps are densest over the rows. The cell power comes from the workload's activity. The block
-is signed off as one level, so its 3% is measured from its own M9 pins, and the share above them
-belongs to the top.
+The static IR drop limit is 3% per rail, 18.9 mV at 0.63 V. The block is signed off as one
+level, so its 3% is measured from its own M9 pins, and the share above them belongs to the top.
+We size the grid for half of the limit, 9.5 mV, because the macros' currents rest on typical-only
+views and on the configured macro power, both estimates.
+
+The load is set by the macros. The workload of layout C drew 129.7 mW, of which 119.2 mW in the
+macros (the configured 8 x 6 mW + 16 x 0.8 mW plus each macro's own Liberty power), so a data
+macro takes about 13 mA over 16.7 x 84 um (9.3 uA/um2) and the logic about 17 mA over the whole
+core (0.45 uA/um2). The straps' sheet resistances come from the platform's per-length values: M5
+0.46, M6 0.38, M7 0.40, M8 0.34 and M9 0.36 ohm per square. A strap of resistance ``r`` per um
+that collects ``j`` per um of its length between feeds ``p`` apart drops ``j r p^2 / 8`` at its
+middle. Over a data macro:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - layer (width, pitch)
+     - fed every
+     - drop, M7 at 10.8 um
+     - drop, M7 at 5.4 um
+   * - M8 (1.6, 10.8 um)
+     - 10.8 um (M9)
+     - 0.3 mV
+     - 0.3 mV
+   * - M7 (0.544 um)
+     - 10.8 um (M8)
+     - 1.1 mV
+     - 0.5 mV
+   * - M6 (0.288, 4.32 um)
+     - M7 pitch
+     - 0.8 mV
+     - 0.2 mV
+   * - M5 macro straps (0.12, 2.16 um)
+     - 4.32 um (M6)
+     - 0.2 mV
+     - 0.2 mV
+
+Layout C (M7 at 5.4 um) measured 6.1 mV at sign-off, so about 4.9 mV lies in the via stacks and
+the macros' own pins, which the strap pitch does not change. M7 at 10.8 um adds about 1.2 mV to
+that, for an expected 7.3 mV (1.2%), within the 9.5 mV aim. The denser M7 left 4 tracks of
+global-route overflow on layout C, since its straps take 30% of M7's tracks against 15% at
+10.8 um, so M7 returns to 10.8 um. M8 and M9 stay at 10.8 um, which puts a supply pin every
+10.8 um on M9 for the top. The tag macros draw about 5 mA each over 5.5 x 11.2 um (80 uA/um2).
+With the data macros' thin straps they dropped 3.4% at the first sign-off, so they keep their
+own M5 straps of 0.216 um at a 1.08 um pitch.
 
 
 Clocking

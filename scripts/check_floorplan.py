@@ -10,7 +10,7 @@ from collections import defaultdict
 UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+ASPECT_TOLERANCE = 0.001    # die height over width
 DATA_NORTH = ["R180", "MX", "R180", "MX"]   # ways 0 to 3, west to east
 DATA_SOUTH = ["MY", "R0", "MY", "R0"]       # ways 4 to 7, west to east
 UPRIGHT = {"R0", "MY", "MX", "R180"}
@@ -250,15 +250,17 @@ def main():
     core_area = core_width * core_height
     misses = []
     aspect = core_height / core_width
-    if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
-        misses.append("core height over width is %.3f, not %.2f" % (aspect, ASPECT))
     die_aspect = (die[3] - die[1]) / (die[2] - die[0])
-    if abs(die_aspect - ASPECT) > 2 * ASPECT_TOLERANCE:
-        misses.append("die height over width is %.3f" % die_aspect)
-    if scalar(settings, "core_aspect") is None or abs(float(scalar(settings, "core_aspect")) - ASPECT) > 1e-9:
-        misses.append("settings give core_aspect %s" % scalar(settings, "core_aspect"))
-    report.item("outline", misses, "die %.2f x %.2f um, core %.2f x %.2f um (%.0f um2), height over width %.3f, long edges west and east"
-                % ((die[2] - die[0]) / units, (die[3] - die[1]) / units, core_width, core_height, core_area, aspect))
+    if abs(die_aspect - ASPECT) > ASPECT_TOLERANCE:
+        misses.append("die height over width is %.4f, not %.2f" % (die_aspect, ASPECT))
+    if scalar(settings, "die_aspect") is None or abs(float(scalar(settings, "die_aspect")) - ASPECT) > 1e-9:
+        misses.append("settings give die_aspect %s" % scalar(settings, "die_aspect"))
+    margins = [(core[0] - die[0]) / units, (core[1] - die[1]) / units, (die[2] - core[2]) / units, (die[3] - core[3]) / units]
+    margin = scalar(settings, "core_margin")
+    if margin is None or min(margins) < float(margin) - 1e-6:
+        misses.append("core margins %s um, at least %s" % (", ".join("%.3f" % v for v in margins), margin))
+    report.item("outline", misses, "die %.3f x %.3f um, height over width %.4f; core %.2f x %.2f um (%.0f um2), height over width %.3f"
+                % ((die[2] - die[0]) / units, (die[3] - die[1]) / units, die_aspect, core_width, core_height, core_area, aspect))
 
     # UTILIZATION
     misses = []
