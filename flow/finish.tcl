@@ -1,7 +1,8 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
-open_corners 14_route 1
+open_corners 15_hold_eco 1
+check_port_buffers
 
 # FINAL VIEWS
 # Written before extraction, which drops the router's patches from the database.

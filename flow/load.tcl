@@ -70,3 +70,70 @@ proc by_way {insts} {
   }
   lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { list [lindex $entry 0] [lindex $entry 2] }
 }
+
+# PORT NETS
+# Signal ports other than the clocks. Unread inputs and tied outputs have nothing to buffer.
+proc signal_port_nets {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    if {[llength [$net getITerms]] == 0} continue
+    lappend nets $bterm $net
+  }
+  return $nets
+}
+
+# buffer_ports takes an input whose loads are all buffers as buffered, and timing-driven placement
+# leaves its own buffers on some inputs. Such an input gets a buffer of its own beside its pin.
+proc buffer_remaining_inputs {cell} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {bterm net} [signal_port_nets] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set terms [$net getITerms]
+    set master [[[lindex $terms 0] getInst] getMaster]
+    if {[llength $terms] == 1 && [regexp {^(BUF|INV|HB)} [$master getName]]} continue
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+    insert_buffer -buffer_cell $cell -net [$net getName] -location $location -buffer_name port_buffer -net_name port_buffer_net
+    puts "input [$bterm getName] had [llength $terms] loads and gets a buffer of its own"
+  }
+}
+
+proc protect_port_nets {} {
+  foreach {bterm net} [signal_port_nets] {
+    $net setDoNotTouch 1
+  }
+}
+
+# Each signal port must meet exactly one buffer or inverter and nothing else.
+proc check_port_buffers {} {
+  set bare {}
+  foreach {bterm net} [signal_port_nets] {
+    set terms [$net getITerms]
+    set cell [[lindex $terms 0] getInst]
+    set function [[$cell getMaster] getName]
+    if {[llength $terms] != 1 || ![regexp {^(BUF|INV|HB)} $function]} {
+      lappend bare [$bterm getName]
+    }
+  }
+  if {[llength $bare]} {
+    error "[llength $bare] ports meet logic without a buffer: [lrange $bare 0 9]"
+  }
+  puts "port buffers: every signal port meets one buffer"
+}
+
+# The platform reserves a quarter of every layer. M4 to M7 have wider pitches and few pin
+# accesses, so they keep a tenth, which took the overflow at the tag macros' edges from 353 tracks
+# to a few. Placement reads the same figures when it judges congestion.
+proc routing_layers {} {
+  set_routing_layers -clock M4-$::max_routing_layer
+  set_global_routing_layer_adjustment M2-M3 0.25
+  set_global_routing_layer_adjustment M4-$::max_routing_layer 0.1
+}
