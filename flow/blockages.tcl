@@ -37,4 +37,27 @@ foreach row {north south} {
   }
 }
 
+# WEST STRIP MOUTHS
+# The load and store wires from the west pins turn into the band where the west strips open onto
+# it, and the first global route overflowed horizontally on M2, M4 and M6 below the south-west
+# corner of way 0. Soft blockages keep placement thin there too.
+set strip_reach [expr {round($strip_mouth_reach * $unit)}]
+foreach row {north south} {
+  set first ""
+  foreach inst [masters_named $data_macro] {
+    set box [$inst getBBox]
+    if {($row eq "north") == ([$box yMin] > $centre_y) && ($first eq "" || [$box xMin] < [lindex $first 0])} {
+      set first [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  lassign $first x2 y1 x3 y2
+  if {$row eq "north"} {
+    set blockage [odb::dbBlockage_create $block [$core xMin] [expr {$y1 - $strip_reach}] $x2 [expr {$y1 + $depth}]]
+  } else {
+    set blockage [odb::dbBlockage_create $block [$core xMin] [expr {$y2 - $depth}] $x2 [expr {$y2 + $strip_reach}]]
+  }
+  $blockage setSoft
+  puts "soft blockage at the west strip mouth of the $row row"
+}
+
 save_stage 6_blockages

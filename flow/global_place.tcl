@@ -8,5 +8,9 @@ clear_io_pin_constraints
 constrain_pins
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_corner_keepout
 
-global_placement -timing_driven -density $place_density
+# Routability looks at global routes with the routing stage's layer reserves. Without them it
+# missed the horizontal overflow where the west strip beside way 0 meets the band. It aims at 90%
+# of capacity, since the tree and hold repair add about 1,600 cells after placement.
+routing_layers
+global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -density $place_density
 save_stage 9_global_place

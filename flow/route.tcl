@@ -7,15 +7,6 @@ file mkdir $reports
 
 set hold_margin 10
 
-# The platform reserves a quarter of every layer. M4 to M7 have wider pitches and few pin
-# accesses, so they keep a tenth, which took the overflow at the tag macros' edges from 353 tracks
-# to a few.
-proc routing_layers {} {
-  set_routing_layers -clock M4-$::max_routing_layer
-  set_global_routing_layer_adjustment M2-M3 0.25
-  set_global_routing_layer_adjustment M4-$::max_routing_layer 0.1
-}
-
 if {$stage eq "global"} {
   open_corners 12_cts 1
   routing_layers

@@ -28,7 +28,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* *_SL}   
 # FLOORPLAN
 set site asap7sc7p5t
 set core_utilization 56         ;# cells and macros of the first synthesis over the core
-set core_aspect 1.5             ;# core height over width, long edges west and east
+set die_aspect 1.5              ;# die height over width, long edges west and east
 set core_margin 2.16            ;# die edge to core, in um
 
 # MACROS
@@ -58,7 +58,7 @@ set rail_width 0.018
 set straps {
   M5 {width 0.12  spacing 0.072 pitch 2.16  offset 1.08}
   M6 {width 0.288 spacing 0.096 pitch 4.32  offset 1.08}
-  M7 {width 0.544 spacing 0.128 pitch 5.4   offset 2.16}
+  M7 {width 0.544 spacing 0.128 pitch 10.8  offset 2.16}
   M8 {width 1.6   spacing 1.0   pitch 10.8  offset 4.32}
   M9 {width 1.6   spacing 1.0   pitch 10.8  offset 4.32}
 }
@@ -76,6 +76,7 @@ set tap_distance 25
 # BLOCKAGES
 set mouth_depth 8.0             ;# soft blockage into each pin channel
 set mouth_reach 6.0             ;# and out into the central band
+set strip_mouth_reach 12.0      ;# west strips: into the band below and above the first macros
 
 # SPARES
 set spare_clusters {{0 10} {0 -10} {-28 0} {28 0}}   ;# um from the core centre
