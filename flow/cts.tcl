@@ -5,7 +5,6 @@ open_corners 11_placed
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set macro_lead 60               ;# macro clock pins ahead of the flops that drive them, in ps
 set hold_margin 10
 
 # Scan shift paths need hold repair too, so the enable is left free in this session.
@@ -60,69 +59,16 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc arrival_at {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-    return ""
-  }
-  expr {($early + $late) / 2}
-}
-
-set flop_latency [mean_clock_arrival clk slow]
-set macro_target [expr {$flop_latency - $macro_lead}]
-puts [format "clk mean flop latency %.1f ps, macro target %.1f ps" $flop_latency $macro_target]
-
-# Candidate taps: outputs of the buffers between the clk port and the clock gates, with their
-# arrival at the slow corner. A net behind a clock gate would stop the macro with its gate.
-proc on_free_tree {inst} {
-  while {1} {
-    set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
-    set net [$input getNet]
-    if {[llength [$net getBTerms]]} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-      return 0
-    }
-    set inst [$driver getInst]
-  }
-}
-
-set taps {}
-foreach inst $tree_cells {
-  if {![string match clkbuf* [$inst getName]] || ![on_free_tree $inst]} continue
-  foreach term [$inst getITerms] {
-    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-    set arrival [arrival_at [$inst getName]/[[$term getMTerm] getName] slow]
-    if {$arrival eq ""} continue
-    lassign [$inst getLocation] x y
-    lappend taps [list [$term getNet] $arrival $x $y]
-  }
-}
+source flow/macro_clock.tcl
+set taps [free_tree_taps slow]
 puts "free tree taps: [llength $taps]"
 
 # Each macro gets a buffer of its own beside its clock pin, fed from a nearby tap whose arrival,
 # with the buffer and its wire, comes nearest the target. Each pass measures what the buffer and
 # wire took and chooses again with that figure.
-set macro_clock_buffer BUFx4_ASAP7_75t_L
 set buffer_delay 20             ;# ps, first guess of the buffer and its wire
-set wire_toll 0.2               ;# ps per um of clock wire to the buffer
-set tap_reach 60                ;# um, taps beyond it only if none is nearer
 set macro_passes 3
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
 set block [ord::get_db_block]
-
-proc tap_distance {net x y} {
-  set best 1e12
-  foreach term [$net getITerms] {
-    lassign [[$term getInst] getLocation] tx ty
-    set best [expr {min($best, abs($tx - $x) + abs($ty - $y))}]
-  }
-  expr {$best / double($::micron)}
-}
 
 set macro_buffers {}
 foreach pin $macro_clock_pins {
@@ -138,18 +84,9 @@ foreach pin $macro_clock_pins {
   $net setSigType CLOCK
   $pin connect $net
   [$buffer findITerm Y] connect $net
-  set near {}
-  foreach tap $taps {
-    lassign $tap tap_net arrival
-    set distance [tap_distance $tap_net $x $y]
-    if {$distance <= $tap_reach} {
-      lappend near [list $tap_net $arrival $distance]
-    }
-  }
-  if {![llength $near]} {
-    set near [lmap tap $taps { list [lindex $tap 0] [lindex $tap 1] [tap_distance [lindex $tap 0] $x $y] }]
-  }
-  lappend macro_buffers [list $pin $buffer $near]
+  set target [expr {[driving_flop_arrival $inst slow] - $macro_lead}]
+  set near [taps_near $taps $x $y]
+  lappend macro_buffers [list $pin $buffer $near $target]
 }
 
 set offsets {}
@@ -159,17 +96,8 @@ foreach entry $macro_buffers {
 for {set pass 0} {$pass < $macro_passes} {incr pass} {
   set chosen {}
   foreach entry $macro_buffers {
-    lassign $entry pin buffer near
-    set best ""
-    set best_cost 1e9
-    foreach candidate $near {
-      lassign $candidate net arrival distance
-      set cost [expr {abs($arrival + [dict get $offsets $pin] + $wire_toll * $distance - $macro_target)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $candidate
-      }
-    }
+    lassign $entry pin buffer near target
+    set best [best_tap $near [dict get $offsets $pin] $target]
     set input [$buffer findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -180,21 +108,28 @@ for {set pass 0} {$pass < $macro_passes} {incr pass} {
   estimate_parasitics -placement
   set errors {}
   foreach entry $macro_buffers {
-    set pin [lindex $entry 0]
+    lassign $entry pin buffer near target
     lassign [dict get $chosen $pin] net arrival distance
     set measured [arrival_at [[$pin getInst] getName]/clk slow]
     dict set offsets $pin [expr {$measured - $arrival - $wire_toll * $distance}]
-    lappend errors [expr {abs($measured - $macro_target)}]
+    lappend errors [expr {abs($measured - $target)}]
   }
   puts [format "macro clock pass %d: worst error %.1f ps" $pass [tcl::mathfunc::max {*}$errors]]
+}
+foreach entry $macro_buffers {
+  lassign $entry pin buffer near target
+  trim_macro_buffer [$pin getInst] $target
 }
 detailed_placement
 estimate_parasitics -placement
 foreach entry $macro_buffers {
-  lassign $entry pin buffer
+  lassign $entry pin buffer near target
   set name [[$pin getInst] getName]/clk
-  puts [format "macro clock %s from %s at %.1f ps" $name [[[$buffer findITerm A] getNet] getName] [arrival_at $name slow]]
+  puts [format "macro clock %s from %s through %s at %.1f ps, target %.1f ps" $name \
+    [[[$buffer findITerm A] getNet] getName] [[$buffer getMaster] getName] [arrival_at $name slow] $target]
 }
+
+source scripts/scan_reorder.tcl
 
 # REPAIR
 # The port delays now count from the tree's mean arrival.

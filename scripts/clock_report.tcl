@@ -91,14 +91,82 @@ foreach corner {slow fast} {
   lappend lines [format "macro lead %-4s min %5.1f mean %5.1f max %5.1f ps" $corner $low $mean $high]
 }
 
-# HOLD BUFFERS
-set hold_buffers 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    incr hold_buffers
+# GATED AND FREE BRANCHES
+# A clk flop is gated when a clock gate lies between it and the port.
+proc behind_gate {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [lindex [lmap term [$inst getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }] 0]
+    if {$input eq "" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
   }
 }
-lappend lines "hold buffers $hold_buffers"
+set gated_nets {}
+foreach corner {slow fast} {
+  set gated {}
+  set free {}
+  dict for {name arrival} [dict get $flop_arrival $corner] {
+    set inst [[ord::get_db_block] findInst $name]
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    if {![dict exists $gated_nets [$net getName]]} {
+      dict set gated_nets [$net getName] [behind_gate $net]
+    }
+    if {[dict get $gated_nets [$net getName]]} {
+      lappend gated $arrival
+    } else {
+      lappend free $arrival
+    }
+  }
+  lassign [summary $gated] gated_low gated_mean gated_high
+  lassign [summary $free] free_low free_mean free_high
+  lappend lines [format "flops %-4s behind a clock gate %d of %d (%.1f%%), mean %.1f ps (%.1f to %.1f); free mean %.1f ps (%.1f to %.1f)" \
+    $corner [llength $gated] [expr {[llength $gated] + [llength $free]}] \
+    [expr {100.0 * [llength $gated] / ([llength $gated] + [llength $free])}] \
+    $gated_mean $gated_low $gated_high $free_mean $free_low $free_high]
+}
+
+# HOLD BUFFERS BY CAUSE
+# A hold buffer serves a scan link when the chain of hold buffers it starts ends on an SI pin.
+set scan_link 0
+set functional 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set current $inst
+  set cause functional
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set output [lindex [lmap term [$current getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} break
+    set next ""
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      if {[[$term getMTerm] getName] eq "SI"} {
+        set cause scan
+      } elseif {[string match hold* [[$term getInst] getName]]} {
+        set next [$term getInst]
+      }
+    }
+    if {$cause eq "scan" || $next eq ""} break
+    set current $next
+  }
+  if {$cause eq "scan"} {
+    incr scan_link
+  } else {
+    incr functional
+  }
+}
+lappend lines "hold buffers [expr {$scan_link + $functional}]: $scan_link on scan links, $functional on functional paths"
 
 file mkdir [file dirname $report]
 set file [open $report w]
