@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include flow/route.mk
+include flow/views.mk
 
 floorplan: synth
 
@@ -34,8 +35,13 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.tcl
 
+# The bad case has a die of 1.487:1 and macros turned from their orientations, and both must show.
 check-floorplan-fault:
-	! python3 scripts/check_floorplan.py --def tests/cases/bad_orientation.def --settings flow/settings.tcl
+	@mkdir -p build/checks
+	! python3 scripts/check_floorplan.py --def tests/cases/bad_orientation.def --settings flow/settings.tcl \
+	  > build/checks/floorplan_fault.txt
+	grep -q "^FAIL outline: die height over width is 1.48" build/checks/floorplan_fault.txt
+	grep -q "^FAIL macro orientation" build/checks/floorplan_fault.txt
 
 # OWN CHECKS
 
@@ -59,9 +65,10 @@ slvt-share-fault:
 
 FINAL_DEF := $(FLOW_DIR)/final.def
 OWN_CHECKS := check-floorplan-final slvt-share-final scan-flush-final macro-pins grt-overflow clock-report \
-              reset-xsim reset-xsim-netlist
+              worst-paths reset-xsim reset-xsim-netlist
 
 signoff: finish
+	$(MAKE) views
 	status=0; \
 	signoff run $(CONFIG) -j 8 $(RECORD) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \

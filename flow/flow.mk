@@ -52,7 +52,7 @@ global-place: scan-swap
 	$(call flow_stage,9_global_place,flow/global_place.tcl,$(FLOW_DIR)/8_scan_swap.odb)
 
 scan-stitch: global-place
-	$(call flow_stage,10_scan_stitch,scripts/scan_stitch.tcl,$(FLOW_DIR)/9_global_place.odb)
+	$(call flow_stage,10_scan_stitch,scripts/scan_stitch.tcl,scripts/scan_lib.tcl $(FLOW_DIR)/9_global_place.odb)
 
 place: scan-stitch
 	$(call flow_stage,11_placed,flow/repair.tcl,$(FLOW_DIR)/10_scan_stitch.odb)

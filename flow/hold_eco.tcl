@@ -23,9 +23,7 @@ unset_case_analysis [get_ports scan_en]   ;# shift paths are repaired too
 set_parasitics
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_routing_layers -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.1
+routing_layers
 
 proc read_parasitics {spef} {
   foreach corner $::corners {
@@ -79,6 +77,27 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# MACRO CLOCK LEAD ON EXTRACTED WIRES
+# The taps were chosen on estimated wires, and routing lengthened the flops' leaves more than the
+# macros' short branches. Each macro's buffer cell is chosen again on the extracted wires. A move
+# to another tap was tried as well, and missed its estimate by up to 58 ps once rerouted.
+source flow/macro_clock.tcl
+set retuned {}
+foreach inst [concat [masters_named $data_macro] [masters_named $tag_macro]] {
+  set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  set target [expr {[driving_flop_arrival $inst slow] - $macro_lead}]
+  set before [arrival_at [$inst getName]/clk slow]
+  set line [format "macro clock %s: lead %.1f ps" [$inst getName] [expr {$target + $macro_lead - $before}]]
+  if {[trim_macro_buffer $inst $target]} {
+    lappend retuned [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
+    append line [format ", %s gives %.1f ps" [[$buffer getMaster] getName] \
+      [expr {$target + $macro_lead - [arrival_at [$inst getName]/clk slow]}]]
+  }
+  puts $line
+}
+puts "macro clock nets to route again: [llength [lsort -unique $retuned]]"
+
 # Ends that already meet the margin get no padding. Without that, this margin took 4,552 buffers
 # in place of 2,625 for the same result.
 set hold_margin 15
@@ -100,6 +119,9 @@ foreach inst $changed {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $retuned {
+  dict set touched [$net getName] $net
 }
 puts "hold ECO: [llength $changed] cells added or resized, [dict size $touched] nets touched"
 
@@ -124,6 +146,7 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Without -allow_congestion the incremental route stops the stage if it leaves any overflow.
 global_route -end_incremental
 detailed_route -output_drc $reports/15_hold_eco_drc.rpt -verbose 1
 check_antennas

@@ -15,11 +15,11 @@ define route_stage
 	  sh -c '$(5) $(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
-.PHONY: cts grt route hold-eco finish clock-report grt-overflow grt-overflow-fault macro-pins macro-pins-fault \
+.PHONY: cts grt route hold-eco finish clock-report worst-paths grt-overflow grt-overflow-fault macro-pins macro-pins-fault \
         layout-picture
 
 cts: place
-	$(call route_stage,12_cts,flow/cts.tcl,$(FLOW_DIR)/11_placed.odb,$(FLOW_DIR)/12_cts.odb $(FLOW_DIR)/12_cts.def)
+	$(call route_stage,12_cts,flow/cts.tcl,flow/macro_clock.tcl scripts/scan_lib.tcl scripts/scan_reorder.tcl $(FLOW_DIR)/11_placed.odb,$(FLOW_DIR)/12_cts.odb $(FLOW_DIR)/12_cts.def)
 
 grt: cts
 	$(call route_stage,13_grt,flow/route.tcl,$(FLOW_DIR)/12_cts.odb,$(FLOW_DIR)/13_grt.odb $(FLOW_DIR)/13_grt.def,ROUTE_STAGE=global)
@@ -27,18 +27,23 @@ grt: cts
 route: grt
 	$(call route_stage,14_route,flow/route.tcl,$(FLOW_DIR)/13_grt.odb,$(FLOW_DIR)/14_route.odb $(FLOW_DIR)/14_route.def,ROUTE_STAGE=detailed)
 
-# Hold is repaired once more on the extracted route. The chain to finish still reads 14_route.
+# Hold is repaired once more on the extracted route, as an ECO on the routed database.
 hold-eco: route
-	$(call route_stage,15_hold_eco,flow/hold_eco.tcl,$(ROUTE_REPORTS)/14_route.spef $(FLOW_DIR)/14_route.odb,$(FLOW_DIR)/15_hold_eco.odb $(FLOW_DIR)/15_hold_eco.def)
+	$(call route_stage,15_hold_eco,flow/hold_eco.tcl,flow/macro_clock.tcl $(ROUTE_REPORTS)/14_route.spef $(FLOW_DIR)/14_route.odb,$(FLOW_DIR)/15_hold_eco.odb $(FLOW_DIR)/15_hold_eco.def)
 
-finish: route
-	$(call route_stage,final,flow/finish.tcl,flow/gds_merge.py $(FLOW_DIR)/14_route.odb,$(FINAL_VIEWS))
+finish: hold-eco
+	$(call route_stage,final,flow/finish.tcl,flow/gds_merge.py $(FLOW_DIR)/15_hold_eco.odb,$(FINAL_VIEWS))
 
 # REPORTS AND CHECKS
 clock-report: finish
 	$(call route_stage,clock_report,scripts/clock_report.tcl,$(FLOW_DIR)/final.odb,$(ROUTE_REPORTS)/clock_final.rpt,CLOCK_STAGE=final)
 	@cat $(ROUTE_REPORTS)/clock_final.rpt
 
+# The five worst setup paths at SS and hold paths at FF of each group, for the run records.
+worst-paths: finish
+	$(call route_stage,worst_paths,scripts/worst_paths.tcl,$(FLOW_DIR)/final.odb,$(ROUTE_REPORTS)/worst_paths_final.rpt,PATHS_STAGE=final)
+
+# The hold ECO's incremental route runs without -allow_congestion, so overflow there stops its stage.
 grt-overflow: grt
 	python3 scripts/grt_overflow.py $(FLOW_DIR)/logs/13_grt.log
 
@@ -51,6 +56,6 @@ macro-pins: finish
 macro-pins-fault:
 	! python3 scripts/macro_pins.py --def tests/cases/macro_pins_open.def
 
-# The picture is drawn by OpenROAD, which reads the DEF.
+# The picture is drawn with KLayout's Python module from the routed DEF.
 layout-picture: finish
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/layout_picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+	python3 scripts/layout_picture.py --def $(FLOW_DIR)/final.def --out doc/layout.png > $(FLOW_DIR)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }

@@ -94,11 +94,27 @@ reason = "register port reset asserts asynchronously and is synchronized in rp_c
 [power]
 workload = "test=workload"
 
-# OUTLINE AT RTL FREEZE
+# HAND-OFF VIEWS
+# Written by make views from the routed database, one session a corner.
 
-[[goal]]
-figure = "die_area_um2"
-max = 39300
+[[rebuilt]]
+committed = "views/bermuda_l1d.lef"
+built = "build/views/bermuda_l1d/bermuda_l1d.lef"
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_SS.lib"
+built = "build/views/bermuda_l1d/bermuda_l1d_SS.lib"
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_TT.lib"
+built = "build/views/bermuda_l1d/bermuda_l1d_TT.lib"
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_FF.lib"
+built = "build/views/bermuda_l1d/bermuda_l1d_FF.lib"
+
+# CORE AT RTL FREEZE
+# The die's bounds are locked; the core is the die less its margin.
 
 [[goal]]
 figure = "core_area_um2"

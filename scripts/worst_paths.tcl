@@ -1,0 +1,46 @@
+source flow/settings.tcl
+source flow/load.tcl
+source flow/corners.tcl
+set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "final"}]
+set report [expr {[info exists ::env(PATHS_REPORT)] ? $::env(PATHS_REPORT) : "$flow_dir/reports/worst_paths_$stage.rpt"}]
+open_corners $stage 1
+set_case_analysis 0 [get_ports scan_en]
+read_extraction [file rootname $report].spef
+
+# GROUPS
+set macro_cells [get_cells -filter "ref_name =~ fakeram*"]
+set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
+set macro_clocks [get_pins -of_objects $macro_cells -filter "name == clk"]
+set groups [list \
+  "U stage into the macros" [list -to $macro_inputs] \
+  "M stage out of the macros" [list -from $macro_clocks] \
+  "input ports" [list -from [all_inputs -no_clocks]] \
+  "output ports" [list -to [all_outputs]] \
+  "crossings rp_clk to clk" [list -from [get_clocks rp_clk] -to [get_clocks clk]] \
+  "crossings clk to rp_clk" [list -from [get_clocks clk] -to [get_clocks rp_clk]] \
+]
+
+set lines {}
+lappend lines "stage $stage, func constraints, extracted wires; setup at slow, hold at fast"
+foreach {delay corner} {max slow min fast} {
+  foreach {label selection} $groups {
+    lappend lines ""
+    lappend lines [format "%s %s, %s" [expr {$delay eq "max" ? "setup" : "hold"}] $corner $label]
+    set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 5 -endpoint_path_count 1 \
+      -sort_by_slack {*}$selection]
+    if {![llength $paths]} {
+      lappend lines "  no path"
+      continue
+    }
+    foreach path $paths {
+      lappend lines [format "  %8.1f ps  %s -> %s" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
+file mkdir [file dirname $report]
+set file [open $report w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
