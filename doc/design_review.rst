@@ -206,3 +206,111 @@ what is still pending otherwise.
        or later read the new bytes.
      - c6_forward_boundary
      - shown. Fixed by setting the boundary by acceptance. ``c6_forward_boundary`` passes.
+
+ECO review
+----------
+
+The alternating port priority of the ECO (``doc/eco.rst``) changes the architecture, so it was
+reviewed the same way, from the requirements, the interface specification and the ECO plan
+alone. The review worked these cases through the rule: a conflict while one port's response is
+stalled, a conflict on a way that an engine holds, a conflict in the first cycle after
+``rst_n``, the flop's value after each reset and in scan shift, and back-to-back conflicts on
+different macros. Those cases hold under the rule as specified. The faults below were found
+and fixed in the specification or the plan. The ECO bench is ``eco/bench.patch`` on the patched
+copy (``make eco-source``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 26 17 16
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - E1
+     - high
+     - The plan said only the port without priority gains a gate level and named only the
+       data macros. Each port's grant depends on the other port's compare in the ECO, so both
+       ports' paths into ``addr_in`` of the data and tag macros change, and the plan gave no
+       slack budget for them.
+     - The plan states that both ports' paths change, keeps the macro enables' logic, takes
+       the base routed slack of the U stage at SS as the budget, and builds each grant as one
+       complex gate.
+     - routed timing of the ECO layout by path group (``scripts/worst_paths.tcl``)
+     - pending: the ECO layout is not yet routed.
+   * - E2
+     - medium
+     - New cells beside the way select would lengthen each way's path to its own macros.
+     - Each way's gates go at or next to the cells they replace; only the flop, the OR and
+       the XOR sit beside the way select.
+     - ECO run record (new cells and their places)
+     - pending, as E1.
+   * - E3
+     - medium
+     - If ``busy`` covered only the data macros, a store's tag lookup meeting a same-way load
+       pair would toggle the flop where the specification holds it.
+     - ``busy`` is every engine's use of a way's data or tag macros (probe, fill, eviction,
+       store in its second lookup cycle and write, tag sweep). A store's first lookup takes
+       only tag macros that no load uses. The interface says so.
+     - ``eco_engine_hold`` (store hit, probe, eviction and refill, fill into the contested way)
+     - shown on the ECO RTL: both loads replay and the priority holds.
+   * - E4
+     - medium
+     - When the winner of a conflict also replays (micro-DTLB miss, rule 4a or 4c), the ports
+       show two replays, as for an engine hold, so the next winner cannot be predicted.
+     - The interface states that the winner is then unknown at the ports until a conflict in
+       which one load answers hit or miss.
+     - the bench's priority model with an unknown state, and its monitor in every run
+     - shown: the monitor runs in all seven runs on the ECO RTL.
+   * - E5
+     - medium
+     - ``[frozen]`` kept no macro, so a moved macro would pass the ECO's own sign-off.
+     - ``[frozen]`` cannot hold placement while 300 cells may move, so the floorplan check runs
+       on the ECO layout and holds every macro to its base place and orientation.
+     - ``make check-floorplan`` on the ECO layout
+     - pending, as E1.
+   * - E6
+     - low
+     - The flop on a reset other than the core flops' would clear late in ``test_mode``.
+     - The flop takes ``core_rst_n``, the reset of every other core flop, which bypasses its
+       synchronizer in ``test_mode``.
+     - ``eco_reset_core``; the four-state reset simulation on the ECO netlist
+     - shown on the ECO RTL for ``eco_reset_core``; the netlist run is pending.
+   * - E7
+     - low
+     - A chain neighbour of the new flop on a gated leaf would need hold margin in shift.
+     - The flop joins a chain between two flops on its own leaf of the free ``clk`` tree.
+     - scan flush of the ECO netlist; shift hold at FF
+     - pending, as E1.
+   * - E8
+     - low
+     - "Near one half" gave verification no bound for the conflict share.
+     - ``bench_conflict_share`` between 0.45 and 0.55, a goal of the ECO configuration.
+     - ``test=workload`` (``FIGURE conflict_share``)
+     - shown on the ECO RTL: 0.4875 over 320 decided conflicts.
+   * - E9
+     - low
+     - Alternation is per port, so one reissued load can meet the same priority again.
+     - The interface says so. No design change.
+     - ``eco_alternate``
+     - shown on the ECO RTL.
+   * - E10
+     - low
+     - "The same way" could be read as the same set.
+     - The interface says the same way number, in any two sets.
+     - ``eco_back_to_back_macros`` and the workload's conflict phase (different sets)
+     - shown on the ECO RTL.
+   * - E11
+     - low
+     - With every other cell locked, an upsized cell in a full channel cannot be legalized.
+     - The ECO unlocks the neighbours within a few rows of each new cell and counts them in
+       ``cells_moved`` (at most 300).
+     - ECO run record (``cells_moved``)
+     - pending, as E1.
+
+The stalled-response case (``eco_stalled_response``), the priority after ``rp_rst_n`` alone
+(``eco_reset_rp``) and the first accepted loads after the core reset (``eco_reset_core``) pass
+on the ECO RTL. The ECO bench fails on the base RTL in ``workload``, ``reset_rp`` and
+``directed``, as it should.

@@ -14,13 +14,19 @@ typical-only timing views are estimates.
 4   layout A, whole sign-off     GDS           +12.3    0     -17.2 [d]    0        0         11,400 [e]
 5   layout B, partial sign-off   GDS           +31.6    0     +1.7         0        0         not judged
 6   layout C, whole sign-off     GDS           +32.5    0     -20.7        4        0         11,390 [e]
+7   die 1.5:1, M7 10.8, new scan global route  -4.2     n/a   -4.1 [f]     27       n/a       n/a
+8   routability with reserves    global route  -1.7     n/a   -9.1 [f]     18       n/a       n/a
+9   west strip mouth blockages   global route  -15.4    n/a   -14.1 [f]    2        n/a       n/a
+10  layout D [g]                 GDS           +20.2    0     +10.8        2        0 [h]     see [i]
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
 (run 2) to spare. [b] Synthesized cell area with the 24 macros. [c] Ideal clocks, before the
 clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; func FF was
 -7.2. [e] Standard-cell area without fill, taps or macros; utilization 63.6% (run 4) and 63.5%
-(run 6).
+(run 6). [f] The flow's figure at global route after its repair, FF; the routed hold repair
+comes later. [g] The flow's extracted figures after the routed hold repair; the sign-off
+figures are in ``closure_d.rst``. [h] Router violations. [i] ``closure_d.rst``.
 
 Records
 -------
@@ -29,4 +35,6 @@ Records
 - ``placement_first.rst``: run 3.
 - ``first_signoff.rst``: runs 4 and 5.
 - ``signoff_c.rst``: run 6.
-- ``signoff.csv``: the figures that the sign-off command recorded, from run 6.
+- ``closure_d.rst``: runs 7 to 10, the outline, hold, port buffer, overflow and macro clock
+  fixes, and the whole sign-off of layout D.
+- ``signoff.csv``: the figures that the sign-off command recorded.

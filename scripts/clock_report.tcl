@@ -47,6 +47,7 @@ foreach clock {clk rp_clk} {
       if {$arrival eq ""} continue
       lappend values $arrival
       dict set flop_arrival $corner [get_full_name $cell] $arrival
+      dict set flop_clock [get_full_name $cell] $clock
     }
     lassign [summary $values] low mean high
     lappend lines [format "%-7s %-5s flops %6d  insertion min %6.1f mean %6.1f max %6.1f  spread %5.1f ps" \
@@ -92,7 +93,7 @@ foreach corner {slow fast} {
 }
 
 # GATED AND FREE BRANCHES
-# A clk flop is gated when a clock gate lies between it and the port.
+# A clk flop is gated when a clock gate lies between it and the port. rp_clk has no gate.
 proc behind_gate {net} {
   while 1 {
     set driver [$net getFirstOutput]
@@ -115,6 +116,7 @@ foreach corner {slow fast} {
   set gated {}
   set free {}
   dict for {name arrival} [dict get $flop_arrival $corner] {
+    if {[dict get $flop_clock $name] ne "clk"} continue
     set inst [[ord::get_db_block] findInst $name]
     set term [$inst findITerm CLK]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
