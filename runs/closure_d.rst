@@ -113,3 +113,21 @@ hold, U stage into the macros  +21.6    u_arb.tag_we[0] to g_way[0].u_tag.u_low/
 hold, M stage out of macros    +157.3   g_way[3].u_tag.u_high/rd_out[17] to u_store.found_exclusive[3]
 hold, input ports              +12.2    st_addr[26] to u_store.g_entry[1].entry_addr[22]
 ============================== ======== ===========================================================
+
+Equivalence miss of the first layout D build
+--------------------------------------------
+
+The first whole sign-off of layout D was stopped after its equivalence check failed::
+
+    FAIL  equiv        5 of 6 items passed, 726 s
+            fail registers: 42 of 15632 registers' next states differ from the synthesised netlist:
+            tlb_req_valid, tlb_req_vpn[18], u_fill.plru_way[0], u_fill.plru_way[1], u_load1.m_dtlb_hit and 37 more
+
+The placed netlist was still proved equal to the RTL (``make equiv-placed``), so the fault came
+after placement. In ``12_cts`` the net ``_000617_`` (``u_load1.u_addr[30]``, the last flop of
+chain 2) had lost the buffer ``_090255_`` that fed both the chain's ``scan_out`` buffer and nine
+functional loads. The new scan order moved that shared buffer's input to the new last flop of
+the chain, which handed its functional loads to another flop. The chain tail is now the input of
+the first buffer on the way to ``scan_out`` whose input net serves only that way, so a shared
+buffer stays on its flop and the port buffer takes the new tail. The stages from the tree on were
+built again, and the whole sign-off was run again.

@@ -66,8 +66,10 @@ proc links_between_leaves {} {
 }
 
 # CHAIN ENDS
-# The head is the net behind the scan_in port's buffers, and the tail the input pin of the first
-# buffer that leads to the scan_out port.
+# The head is the net behind the scan_in port's buffers. The tail is the input pin of the buffer
+# nearest the last flop on the way to the scan_out port whose input net serves that way alone.
+# Repair can share a buffer between the last flop's functional loads and the port, and moving
+# that buffer's input would hand those loads to another flop.
 proc chain_head {chain} {
   set net [[$::block findBTerm scan_in\[$chain\]] getNet]
   for {set depth 0} {$depth < 10} {incr depth} {
@@ -85,6 +87,10 @@ proc chain_head {chain} {
   error "scan_in\[$chain\] reaches no scan input"
 }
 
+proc input_loads {net} {
+  llength [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+}
+
 proc chain_tail {chain} {
   set net [[$::block findBTerm scan_out\[$chain\]] getNet]
   for {set depth 0} {$depth < 10} {incr depth} {
@@ -98,7 +104,10 @@ proc chain_tail {chain} {
       error "scan_out\[$chain\] is driven by [$inst getName], not by a buffer"
     }
     set source [driver_of [$input getNet]]
-    if {[lindex $source 0] eq "pin" && [dict exists $::flops [[lindex $source 1] getInst]]} {
+    if {[lindex $source 0] ne "pin"} {
+      error "scan_out\[$chain\] reaches no scan flop"
+    }
+    if {[dict exists $::flops [[lindex $source 1] getInst]] || [input_loads [$input getNet]] != 1} {
       return $input
     }
     set net [$input getNet]
