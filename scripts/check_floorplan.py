@@ -507,7 +507,7 @@ def check_scan(design, masters, settings):
     clocks = {}
     chained = set()
     lockups = 0
-    buffers = set(n for n, c in components.items() if re.match(r"(BUF|INV|HB)", c["master"]))
+    buffers = set(n for n, c in components.items() if re.match(r"(BUF|INV|HB|CKINV)", c["master"]))
 
     def reach(net):
         """Scan inputs, lockup latches and ports behind a net, through buffers and inverters."""

@@ -155,7 +155,7 @@ while {$again} {
 }
 
 # GROUPS
-# One group for each leaf net, placed at the mean of its flops.
+# One group for each leaf net, placed at the mean of its flops, and again for each column.
 set groups {}
 foreach inst $core_flops {
   dict lappend groups [[leaf $inst] getName] $inst
@@ -174,15 +174,34 @@ dict for {name members} $groups {
 }
 
 # COLUMNS
-# Groups are dealt west to east into columns of about equal flop count, one column a chain.
-set target [expr {double([llength $core_flops]) / $columns}]
-set column_groups {}
-set before 0
+# Groups are taken west to east and cut into columns of equal flop count, one column a chain.
+# A group on a cut is split, west part first, which costs one more link between leaves.
+set order {}
 foreach entry [lsort -integer -index 1 $entries] {
-  set size [llength [lindex $entry 3]]
-  set column [expr {min($columns - 1, int(($before + $size / 2.0) / $target))}]
-  dict lappend column_groups $column $entry
-  incr before $size
+  set placed [lmap inst [lindex $entry 3] { list $inst {*}[centre $inst] }]
+  lappend order {*}[lmap item [lsort -integer -index 1 $placed] { lindex $item 0 }]
+}
+set column_groups {}
+set start 0
+for {set column 0} {$column < $columns} {incr column} {
+  set size [expr {[llength $order] / $columns + ($column < [llength $order] % $columns)}]
+  set members [lrange $order $start [expr {$start + $size - 1}]]
+  incr start $size
+  set parts {}
+  foreach inst $members {
+    dict lappend parts [[leaf $inst] getName] $inst
+  }
+  dict for {name part} $parts {
+    set x 0
+    set y 0
+    foreach inst $part {
+      lassign [centre $inst] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    set count [llength $part]
+    dict lappend column_groups $column [list $name [expr {$x / $count}] [expr {$y / $count}] $part]
+  }
 }
 
 # ORDER
