@@ -13,6 +13,7 @@ include tools/checks.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
+include eco/eco.mk
 
 floorplan: synth
 
@@ -60,19 +61,53 @@ slvt-share-fault:
 	! python3 scripts/slvt_share.py tests/cases/slvt_empty.def
 
 # SIGN-OFF
-# The whole sign-off of the routed design, then the project's own checks. RECORD=--record
-# writes the run's figures to runs/signoff.csv.
+# Both revisions, base first: each is built, its views are written, the whole sign-off runs on it,
+# and then the project's own checks. RECORD=--record writes the runs' figures to runs/signoff.csv.
 
+ECO_CONFIG := signoff/$(TOP)_eco.toml
 FINAL_DEF := $(FLOW_DIR)/final.def
 OWN_CHECKS := check-floorplan-final slvt-share-final scan-flush-final macro-pins grt-overflow clock-report \
               worst-paths reset-xsim reset-xsim-netlist
+ECO_FINAL_DEF := $(ECO_FLOW_DIR)/final.def
+ECO_OWN_CHECKS := eco-floorplan eco-slvt-share eco-scan-flush eco-macro-pins eco-check
 
-signoff: finish
+.PHONY: signoff-base signoff-eco eco-bench $(ECO_OWN_CHECKS)
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+signoff-base: finish
 	$(MAKE) views
 	status=0; \
 	signoff run $(CONFIG) -j 8 $(RECORD) --out build/signoff/$(TOP) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+signoff-eco: eco-flow
+	$(MAKE) views VIEW_FLOW_DIR=$(ECO_FLOW_DIR) VIEW_NAME=$(TOP)_eco
+	status=0; \
+	signoff run $(ECO_CONFIG) -j 8 $(RECORD) --out build/signoff/$(TOP)_eco || status=1; \
+	$(MAKE) -k $(ECO_OWN_CHECKS) || status=1; \
+	exit $$status
+
+# The ECO revision's bench on its patched copy, as CI runs it.
+eco-bench: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
+
+eco-floorplan: eco-flow
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.tcl
+
+eco-slvt-share: eco-flow
+	python3 scripts/slvt_share.py $(ECO_FINAL_DEF)
+
+eco-scan-flush: eco-flow
+	python3 scripts/scan_flush.py --def $(ECO_FINAL_DEF) --build build/checks/scan_flush_eco
+
+eco-macro-pins: eco-flow
+	python3 scripts/macro_pins.py --def $(ECO_FINAL_DEF)
 
 check-floorplan-final: finish
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl
