@@ -11,6 +11,7 @@ LOG_DIR = "build/ci"
 # NAME, COMMAND, TIME-OUT IN SECONDS
 FUNCTION = [
     ("function", "make function", 5400),
+    ("eco_bench", "make eco-bench", 1800),
 ]
 FLOW = [
     ("place", "make place", 3600),
