@@ -59,16 +59,27 @@ and is not on the compare path.
 Physical change
 ===============
 
-* The patched RTL is synthesized as the base is. The new flop and the changed grant cones are
-  copied into the routed base database, and the replaced cells are removed.
-* Each way's new grant gates are placed at or next to the cells they replace, so that the
-  wires to that way's macros stay short. The flop, the eight-way OR and the XOR are placed
-  beside the way select, using the spare cells of the nearest cluster where their function fits.
-* The new flop is clocked from an existing leaf buffer of the ungated ``clk`` tree that drives
-  flops next to it, and is inserted into an existing scan chain between two neighbours.
-* Cells are legalized with every cell locked except the new and resized ones and their
-  neighbours within a few rows, timing is repaired on the touched paths, the touched nets are
-  routed again, and fill, the final database, DEF, netlist, SPEF and GDS are written again.
+Synthesis of the whole patched RTL changes cells far from the way select (only a quarter of the
+gates keep a twin in the base netlist), so the ECO is not a copy of the new netlist. It is a
+local patch of the routed base, proved equal to the patched RTL's synthesized netlist:
+
+* With ``hit0'[w] = hit0[w] & ~(hit1[w] & port1_first)`` in place of ``hit0[w]`` in the grant
+  logic only, the base grants become the ECO's, and the macro enables, which see
+  ``hit0' | hit1 = hit0 | hit1``, keep their logic. ``match0`` keeps the original ``hit0``.
+* The nets that carry ``hit0``, ``hit1`` and ``busy`` of each way, in either polarity, are found
+  in the routed base netlist by simulating it against the RTL's signals on states biased towards
+  same-way predictions (``eco/eco_patch.py``), since gate names differ from one layout to the
+  next. Each load of ``hit0[w]`` is traced to the registers and macro pins it reaches, and only
+  those beyond ``u_load0.m_match`` move to ``hit0'[w]``.
+* Each way gets one or two gates (AO21, or NAND2 and AND2, by the polarity found) at the
+  centroid of the loads it takes over. Four AO33 gates form ``contested`` a pair of ways each, and
+  spare cells of the nearest cluster join them and form the flop's next state.
+* The new flop (``u_way_select.port1_first``, SDFHx1) is clocked from the free-tree leaf net with
+  the nearest scan link whose two flops both hang on that net, and is inserted into that link.
+* Cells are legalized with every cell locked except the new ones and logic cells within three
+  rows of them, timing is repaired, the touched nets are routed again, the repair is repeated on
+  extracted wires, and fill, the final database, DEF, netlist, SPEF and GDS are written again
+  (``make eco-flow``).
 * At most 300 existing instances may move. Everything else the base revision fixed stays.
 
 Sign-off
