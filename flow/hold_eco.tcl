@@ -98,6 +98,14 @@ foreach inst [concat [masters_named $data_macro] [masters_named $tag_macro]] {
 }
 puts "macro clock nets to route again: [llength [lsort -unique $retuned]]"
 
+# SLEW
+# test_mode is 0 by case analysis, and repair takes a constant net's slew as met, while sign-off
+# holds every pin to its limit. On layout D its tree reached 346 ps at the clock gates' SE pins
+# (320 allowed), so it is released for a design repair.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
 # Ends that already meet the margin get no padding. Without that, this margin took 4,552 buffers
 # in place of 2,625 for the same result.
 set hold_margin 15
