@@ -29,7 +29,7 @@ UNITS = [
     ("select", "way select and macro arbitration", 0x17becf, r"u_way_select|u_arb|u_macro_arb"),
     ("plru", "replacement (PLRU)", 0x393b79, r"u_plru"),
     ("clock", "clock tree", 0x000000, r"clkbuf_|macro_clock_buffer_"),
-    ("buffer", "hold, repair and port buffers", 0x999999, r"hold\d|rebuffer\d|load_slew\d|input\d|output\d"),
+    ("buffer", "hold, repair and port buffers", 0x999999, r"hold\d|rebuffer\d|load_slew\d|input\d|output\d|port_buffer\d"),
     ("other", "top level, spares, unassigned", 0x6b6b6b, r"spare_|mispredict|u_core_reset"),
 ]
 FIXED_COLOUR = {"clock", "buffer"}      # drawn in their own colour, yet passed through when assigning
