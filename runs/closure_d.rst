@@ -36,11 +36,12 @@ gate. The hold repair on the routed database is now the stage ``15_hold_eco`` of
 Figure                                       layout C          layout D
 ============================================ ================= =================
 scan links between two clock leaves          about 12,300      836
-hold buffers after the tree                  5,574 (layout B)  1,391
-hold buffers in all, final                   6,951 + 2,625     2,528
-of which on scan links (clock report)        most              262
-hold WNS in the flow, FF, final              -20.7 (sign-off)  +10.8
-setup WNS in the flow, SS, final             +25.9 (layout B)  +20.2
+hold buffers after the tree                  5,574 (layout B)  1,387
+hold buffers in all, final                   6,951 + 2,625     2,535
+of which on scan links (clock report)        most              261
+hold WNS in the flow, FF, final              -20.7 (sign-off)  +10.9
+hold WNS in the flow, TT, final              -7.7 (sign-off)   +14.1
+setup WNS in the flow, SS, final             +25.9 (layout B)  +12.7
 ============================================ ================= =================
 
 Port buffers
@@ -70,12 +71,18 @@ routing stage's layer reserves. Each fix below went into the next run.
 2   placement routability-driven with the routing reserves     23          18
 3   soft blockages at the west strip mouths (12 um)            7           2
 4   routability aim at 90% of capacity                         4           2
+5   scan tail fix (below), same placement                      3           0
+6   both routes without timing                                 3           5
 === ========================================================= =========== ===========
 
-The two gcells left (``capacity:2 usage:3`` at x 26.8, y 189.2 um on way 0's west edge, and
-``capacity:8 usage:9`` at x 43.3, y 183.5 um in way 0's channel) lie where the macro leaves a
-gcell only part of its tracks. Detailed routing ends with no violation. The overflow stays open
-with 2 tracks after three attempts.
+Layout D is run 5. Its final route, which gives the detailed router its guides, has no
+overflow. The first route of the stage is timing-driven and serves only the repair after it; it
+leaves 3 tracks (M5 1, M6 2) at gcells 20 um from the west edge in the band (x 24.5, y 131.7 um)
+and in way 0's channel, where a macro leaves a gcell only part of its tracks. Run 6 made both
+routes non-timing-driven so that repair would see the final kind of route. It left 5 tracks at
+the final route and setup at -4 ps after the hold ECO, so it was reverted and run 5 was built
+again; it repeated exactly at 8 threads. Detailed routing ends with no violation. The first
+route's 3 tracks stay open.
 
 Macro clock lead
 ----------------
@@ -91,9 +98,13 @@ rerouted (setup fell to -19 ps), so the routed pass only changes cells. The dela
 ======================== ==================== ====================
 Lead (ps)                layout C             layout D
 ======================== ==================== ====================
-SS, min / mean / max     48.5 / 63.7 / 92.7   45.0 / 53.0 / 63.1
-FF, min / max            20.9 / 47.4          31.7 / 52.6
+SS, min / mean / max     48.5 / 63.7 / 92.7   48.8 / 56.0 / 73.2
+FF, min / max            20.9 / 47.4          33.5 / 52.2
 ======================== ==================== ====================
+
+The lead of every macro at SS and FF, with the mean arrival of its driving flops, is listed in
+``build/flow/reports/clock_final.rpt`` (``make clock-report``). 81.9% of the ``clk`` flops are
+behind a clock gate, at a mean arrival of 308.1 ps against 298.2 ps for the free ones at SS.
 
 Worst paths of layout D
 -----------------------
@@ -104,15 +115,18 @@ and hold paths at FF by group, first of each shown here.
 ============================== ======== ===========================================================
 Group                          Slack ps Path
 ============================== ======== ===========================================================
-setup, U stage into the macros +36.9    u_load1.u_set_select[18] to g_way[6].u_data.u_ram/ce_in
-setup, M stage out of macros   +21.0    g_way[3].u_tag.u_high/rd_out[17] to u_fill.l2_req_type[0]
-setup, input ports             +34.5    ld1_rsp_ready to u_load1.g_queue[3].u_gate.u_icg/ENA
-setup, output ports            +225.6   u_load0.req_ready to ld0_req_ready
-setup, crossings               +938.6   u_regs.request_wdata[9] to u_regs.command_wdata[9]
-hold, U stage into the macros  +21.6    u_arb.tag_we[0] to g_way[0].u_tag.u_low/we_in
-hold, M stage out of macros    +157.3   g_way[3].u_tag.u_high/rd_out[17] to u_store.found_exclusive[3]
-hold, input ports              +12.2    st_addr[26] to u_store.g_entry[1].entry_addr[22]
+setup, U stage into the macros +45.2    u_load1.u_set_select[36] to g_way[0].u_tag.u_high/ce_in
+setup, M stage out of macros   +15.0    g_way[2].u_tag.u_high/rd_out[2] to u_store.merged_data[0]
+setup, input ports             +30.7    ld0_rsp_ready to u_load0.g_queue[0].u_gate.u_icg/ENA
+setup, output ports            +232.9   u_load0.req_ready to ld0_req_ready
+setup, crossings               +934.8   u_regs.request_wdata[7] to u_regs.command_wdata[7]
+hold, U stage into the macros  +21.7    u_arb.tag_we[0] to g_way[0].u_tag.u_low/we_in
+hold, M stage out of macros    +157.0   g_way[7].u_tag.u_high/rd_out[17] to u_store.found_exclusive[7]
+hold, input ports              +10.9    st_data[85] to u_store.g_entry[3].entry_data[85]
+hold, output ports             +36.0    u_core_reset.u_sync.stage[1] to scan_out[12]
 ============================== ======== ===========================================================
+
+The full lists, five paths a group, are in ``build/flow/reports/worst_paths_final.rpt``.
 
 Equivalence miss of the first layout D build
 --------------------------------------------
@@ -131,3 +145,27 @@ the chain, which handed its functional loads to another flop. The chain tail is 
 the first buffer on the way to ``scan_out`` whose input net serves only that way, so a shared
 buffer stays on its flop and the port buffer takes the new tail. The stages from the tree on were
 built again, and the whole sign-off was run again.
+
+Whole sign-off runs of layout D
+-------------------------------
+
+Three whole runs were made on layout D as it changed. Each was started by
+``make signoff-base RECORD=--record``.
+
+1. After the scan tail fix (flow run 11): SIGNOFF PASS, 29 checks passed in 50 minutes.
+   Setup +23.3 ps at func SS, hold +13.1 ps at FF and +18.3 ps at TT in both modes, drop 1.61%,
+   DRC and LVS clean. The floorplan check then failed on its own chain rule::
+
+       FAIL scan chains: chains 0 to 14 hold 1017 to 1052 flops
+
+   because the chains were cut between whole leaf groups. They are now cut at equal counts,
+   with the group on a cut split (1,036 or 1,037 flops, 850 links between leaves against 836),
+   and the layout was built again.
+2. With equal chains: stopped after 14 minutes on a new electrical miss::
+
+       fail slew/func/SS: 4 pins over; worst u_gather.u_load0_gate.u_icg/SE 0.3462 ns (at most 0.32)
+
+   ``test_mode`` is 0 by case analysis, and repair takes the slew of a constant net as met.
+   The routed repair stage now releases ``test_mode`` for one design repair (3 buffers), and the
+   final report of the flow shows no slew over its limit.
+3. With the slew repair: the run whose figures the README gives.
