@@ -3,16 +3,16 @@ bermuda_l1d,bench_cycles,11023
 bermuda_l1d,bench_fill_rate,0.2487
 bermuda_l1d,bench_load_rate,2
 bermuda_l1d,bench_store_rate,0.5
-bermuda_l1d,cell_area_um2,11390.4
-bermuda_l1d,core_area_um2,37494.8
-bermuda_l1d,die_area_um2,39256
+bermuda_l1d,cell_area_um2,11135.6
+bermuda_l1d,core_area_um2,37485.6
+bermuda_l1d,die_area_um2,39258.2
 bermuda_l1d,excepted_endpoints,292
 bermuda_l1d,exceptions,28
-bermuda_l1d,hold_slack_ns,-0.02069
+bermuda_l1d,hold_slack_ns,0.01195
 bermuda_l1d,max_delays_ns,16.176
 bermuda_l1d,period_ns,1.176
-bermuda_l1d,power_mw,129.736
-bermuda_l1d,setup_slack_ns,0.032459
+bermuda_l1d,power_mw,129.716
+bermuda_l1d,setup_slack_ns,0.024656
 bermuda_l1d,synth_cells,52640
 bermuda_l1d,timed_endpoints,67374
-bermuda_l1d,wire_length_um,763565
+bermuda_l1d,wire_length_um,852403
