@@ -488,7 +488,14 @@ middle. Over a data macro:
 
 Layout C (M7 at 5.4 um) measured 6.1 mV at sign-off, so about 4.9 mV lies in the via stacks and
 the macros' own pins, which the strap pitch does not change. M7 at 10.8 um adds about 1.2 mV to
-that, for an expected 7.3 mV (1.2%), within the 9.5 mV aim. The denser M7 left 4 tracks of
+that over a data macro, for an expected 7.3 mV (1.2%).
+
+The tag groups draw far more per area (80 uA/um2 over a group 11 um wide), and there a 10.8 um M7
+pitch puts a whole group's current on one strap of each rail between M8 crossings. Layout D
+measured 10.5 mV on VDD and 11.3 mV on VSS (1.61%), both at tag macros of the west and east
+groups. That is within the 3% limit but over the 9.5 mV aim. Denser M7 straps over the two tag
+groups alone would restore the aim without taking M7 tracks from the rest of the core; that
+change is not made yet. The denser M7 left 4 tracks of
 global-route overflow on layout C, since its straps take 30% of M7's tracks against 15% at
 10.8 um, so M7 returns to 10.8 um. M8 and M9 stay at 10.8 um, which puts a supply pin every
 10.8 um on M9 for the top. The tag macros draw about 5 mA each over 5.5 x 11.2 um (80 uA/um2).

@@ -17,7 +17,9 @@ typical-only timing views are estimates.
 7   die 1.5:1, M7 10.8, new scan global route  -4.2     n/a   -4.1 [f]     27       n/a       n/a
 8   routability with reserves    global route  -1.7     n/a   -9.1 [f]     18       n/a       n/a
 9   west strip mouth blockages   global route  -15.4    n/a   -14.1 [f]    2        n/a       n/a
-10  layout D [g]                 GDS           +20.2    0     +10.8        2        0 [h]     see [i]
+10  first layout D build [g]     GDS           +20.2    0     +10.8        2        0 [h]     equiv failed
+11  layout D, scan tail fix [g]  GDS           +12.7    0     +10.9        0 [j]    0 [h]     see [i]
+12  both routes untimed [g]      GDS           -4.1     -4    +8.9         5        n/a       reverted
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -26,7 +28,8 @@ clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; fu
 -7.2. [e] Standard-cell area without fill, taps or macros; utilization 63.6% (run 4) and 63.5%
 (run 6). [f] The flow's figure at global route after its repair, FF; the routed hold repair
 comes later. [g] The flow's extracted figures after the routed hold repair; the sign-off
-figures are in ``closure_d.rst``. [h] Router violations. [i] ``closure_d.rst``.
+figures are in ``closure_d.rst``. [h] Router violations. [i] ``closure_d.rst``. [j] Final
+route; the first, timing-driven route of the stage has 3 tracks.
 
 Records
 -------
@@ -35,6 +38,6 @@ Records
 - ``placement_first.rst``: run 3.
 - ``first_signoff.rst``: runs 4 and 5.
 - ``signoff_c.rst``: run 6.
-- ``closure_d.rst``: runs 7 to 10, the outline, hold, port buffer, overflow and macro clock
-  fixes, and the whole sign-off of layout D.
+- ``closure_d.rst``: runs 7 to 12, the outline, hold, port buffer, overflow and macro clock
+  fixes, the equivalence miss of the first build, and the whole sign-off of layout D.
 - ``signoff.csv``: the figures that the sign-off command recorded.
