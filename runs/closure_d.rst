@@ -35,13 +35,12 @@ gate. The hold repair on the routed database is now the stage ``15_hold_eco`` of
 ============================================ ================= =================
 Figure                                       layout C          layout D
 ============================================ ================= =================
-scan links between two clock leaves          about 12,300      836
-hold buffers after the tree                  5,574 (layout B)  1,387
-hold buffers in all, final                   6,951 + 2,625     2,535
-of which on scan links (clock report)        most              261
-hold WNS in the flow, FF, final              -20.7 (sign-off)  +10.9
-hold WNS in the flow, TT, final              -7.7 (sign-off)   +14.1
-setup WNS in the flow, SS, final             +25.9 (layout B)  +12.7
+scan links between two clock leaves          about 12,300      850
+hold buffers after the tree                  5,574 (layout B)  1,392
+hold buffers in all, final                   6,951 + 2,625     2,540
+of which on scan links (clock report)        most              256
+hold WNS at sign-off, FF / TT                -20.7 / -7.7      +12.0 / +25.3
+setup WNS at sign-off, func SS               +32.5             +24.7
 ============================================ ================= =================
 
 Port buffers
@@ -73,16 +72,17 @@ routing stage's layer reserves. Each fix below went into the next run.
 4   routability aim at 90% of capacity                         4           2
 5   scan tail fix (below), same placement                      3           0
 6   both routes without timing                                 3           5
+7   run 5 again, chains cut at equal counts                    2           4
 === ========================================================= =========== ===========
 
-Layout D is run 5. Its final route, which gives the detailed router its guides, has no
-overflow. The first route of the stage is timing-driven and serves only the repair after it; it
-leaves 3 tracks (M5 1, M6 2) at gcells 20 um from the west edge in the band (x 24.5, y 131.7 um)
-and in way 0's channel, where a macro leaves a gcell only part of its tracks. Run 6 made both
-routes non-timing-driven so that repair would see the final kind of route. It left 5 tracks at
-the final route and setup at -4 ps after the hold ECO, so it was reverted and run 5 was built
-again; it repeated exactly at 8 threads. Detailed routing ends with no violation. The first
-route's 3 tracks stay open.
+The overflow left lies at a few gcells 20 um from the west edge in the band (x 20 to 25,
+y 131 to 134 um) and at way 0's east edge in its channel (x 43.3 um), where a macro leaves a
+gcell only part of its tracks. Run 6 made both routes of the stage non-timing-driven so that
+repair would see the final kind of route. It left 5 tracks at the final route and setup at
+-4 ps after the hold ECO, so it was reverted, and run 5 was built again and repeated exactly at
+8 threads. The equal chains of run 7, which changed only the scan links, moved the figures from
+3 and 0 to 2 and 4 tracks, so the figure is at the level of the router's noise here. Layout D is
+run 7. Detailed routing ends with no violation. The overflow stays open.
 
 Macro clock lead
 ----------------
@@ -98,13 +98,13 @@ rerouted (setup fell to -19 ps), so the routed pass only changes cells. The dela
 ======================== ==================== ====================
 Lead (ps)                layout C             layout D
 ======================== ==================== ====================
-SS, min / mean / max     48.5 / 63.7 / 92.7   48.8 / 56.0 / 73.2
-FF, min / max            20.9 / 47.4          33.5 / 52.2
+SS, min / mean / max     48.5 / 63.7 / 92.7   41.6 / 53.0 / 67.4
+FF, min / max            20.9 / 47.4          27.0 / 50.4
 ======================== ==================== ====================
 
 The lead of every macro at SS and FF, with the mean arrival of its driving flops, is listed in
 ``build/flow/reports/clock_final.rpt`` (``make clock-report``). 81.9% of the ``clk`` flops are
-behind a clock gate, at a mean arrival of 308.1 ps against 298.2 ps for the free ones at SS.
+behind a clock gate, at a mean arrival of 307.6 ps against 299.0 ps for the free ones at SS.
 
 Worst paths of layout D
 -----------------------
@@ -115,15 +115,15 @@ and hold paths at FF by group, first of each shown here.
 ============================== ======== ===========================================================
 Group                          Slack ps Path
 ============================== ======== ===========================================================
-setup, U stage into the macros +45.2    u_load1.u_set_select[36] to g_way[0].u_tag.u_high/ce_in
-setup, M stage out of macros   +15.0    g_way[2].u_tag.u_high/rd_out[2] to u_store.merged_data[0]
-setup, input ports             +30.7    ld0_rsp_ready to u_load0.g_queue[0].u_gate.u_icg/ENA
-setup, output ports            +232.9   u_load0.req_ready to ld0_req_ready
-setup, crossings               +934.8   u_regs.request_wdata[7] to u_regs.command_wdata[7]
-hold, U stage into the macros  +21.7    u_arb.tag_we[0] to g_way[0].u_tag.u_low/we_in
-hold, M stage out of macros    +157.0   g_way[7].u_tag.u_high/rd_out[17] to u_store.found_exclusive[7]
-hold, input ports              +10.9    st_data[85] to u_store.g_entry[3].entry_data[85]
-hold, output ports             +36.0    u_core_reset.u_sync.stage[1] to scan_out[12]
+setup, U stage into the macros +59.6    u_load1.u_set_select[35] to g_way[6].u_tag.u_high/addr_in[3]
+setup, M stage out of macros   +23.5    g_way[3].u_tag.u_high/rd_out[10] to u_probe.log_syndrome[0]
+setup, input ports             +26.2    ld0_rsp_ready to u_load0.g_queue[0].u_gate.u_icg/ENA
+setup, output ports            +226.0   u_load0.req_ready to ld0_req_ready
+setup, crossings               +936.0   u_regs.request_wdata[9] to u_regs.command_wdata[9]
+hold, U stage into the macros  +15.0    u_arb.tag_we[0] to g_way[0].u_tag.u_low/we_in
+hold, M stage out of macros    +159.4   g_way[3].u_tag.u_high/rd_out[17] to u_store.found_exclusive[3]
+hold, input ports              +12.4    ld1_req_addr[21] to u_load1.u_addr[21]
+hold, output ports             +39.7    u_load0.rsp_id[4] to ld0_rsp_id[4]
 ============================== ======== ===========================================================
 
 The full lists, five paths a group, are in ``build/flow/reports/worst_paths_final.rpt``.
@@ -168,4 +168,27 @@ Three whole runs were made on layout D as it changed. Each was started by
    ``test_mode`` is 0 by case analysis, and repair takes the slew of a constant net as met.
    The routed repair stage now releases ``test_mode`` for one design repair (3 buffers), and the
    final report of the flow shows no slew over its limit.
-3. With the slew repair: the run whose figures the README gives.
+3. With the slew repair: SIGNOFF PASS in 54 minutes, recorded in ``runs/signoff.csv``::
+
+       SIGNOFF PASS bermuda_l1d: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   ======================================== ================
+   Figure                                   layout D
+   ======================================== ================
+   setup slack, func SS / shift SS          +24.7 / +941.8 ps
+   hold slack, FF / TT / SS (both modes)    +12.0 / +25.3 / +28.7 ps
+   static drop, worst rail (estimate)       1.61% (11.3 mV, VSS, at g_way[1].u_tag.u_low)
+   power (estimate)                         129.7 mW, 119.2 mW of it in the macros
+   clock skew / latency at SS               64.5 / 312.5 ps
+   port skew, clock slew at TT              36.4 ps, 48.5 ps
+   utilization                              62.8%
+   router violations, DRC markers           0, 0 (103,000 stock markers not judged)
+   mutants, all / control                   28 of 30, 19 of 20
+   coverage, lines / branches               99.8% / 99.2%
+   ======================================== ================
+
+   The project's own checks on the same layout: the floorplan check, SLVT share (0%), scan
+   flush of all 16 chains, macro pins (2,952 of 2,952), the four-state reset on RTL and netlist,
+   the clock report and the worst paths pass; the global-route overflow check fails (4 tracks).
+   The three mutants that survive (8 and 23 in ``l1d_plru``, control mutant 96 in
+   ``l1d_macro_arb``) have no better test yet.

@@ -18,8 +18,10 @@ typical-only timing views are estimates.
 8   routability with reserves    global route  -1.7     n/a   -9.1 [f]     18       n/a       n/a
 9   west strip mouth blockages   global route  -15.4    n/a   -14.1 [f]    2        n/a       n/a
 10  first layout D build [g]     GDS           +20.2    0     +10.8        2        0 [h]     equiv failed
-11  layout D, scan tail fix [g]  GDS           +12.7    0     +10.9        0 [j]    0 [h]     see [i]
+11  scan tail fix, sign-off      GDS           +23.3    0     +13.1        0 [j]    0         11,105 [e]
 12  both routes untimed [g]      GDS           -4.1     -4    +8.9         5        n/a       reverted
+13  equal chains, sign-off       GDS           n/a [k]  n/a   n/a          4        n/a       not judged
+14  layout D, sign-off           GDS           +24.7    0     +12.0        4        0         11,136 [e]
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -29,7 +31,9 @@ clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; fu
 (run 6). [f] The flow's figure at global route after its repair, FF; the routed hold repair
 comes later. [g] The flow's extracted figures after the routed hold repair; the sign-off
 figures are in ``closure_d.rst``. [h] Router violations. [i] ``closure_d.rst``. [j] Final
-route; the first, timing-driven route of the stage has 3 tracks.
+route; the first, timing-driven route of the stage has 3 tracks. [k] Stopped on a slew miss
+at two clock gates' SE pins, mended in the routed repair for run 14. Runs 11 and 14 passed the
+whole sign-off; run 14 is layout D (utilization 62.8%).
 
 Records
 -------
@@ -38,6 +42,6 @@ Records
 - ``placement_first.rst``: run 3.
 - ``first_signoff.rst``: runs 4 and 5.
 - ``signoff_c.rst``: run 6.
-- ``closure_d.rst``: runs 7 to 12, the outline, hold, port buffer, overflow and macro clock
+- ``closure_d.rst``: runs 7 to 14, the outline, hold, port buffer, overflow and macro clock
   fixes, the equivalence miss of the first build, and the whole sign-off of layout D.
 - ``signoff.csv``: the figures that the sign-off command recorded.
