@@ -245,8 +245,9 @@ copy (``make eco-source``).
      - New cells beside the way select would lengthen each way's path to its own macros.
      - Each way's gates go at or next to the cells they replace; only the flop, the OR and
        the XOR sit beside the way select.
-     - ECO run record (new cells and their places)
-     - pending, as E1.
+     - ``make eco-flow`` (``eco/eco_patch.tcl``)
+     - shown: each way's gates sit at the centroid of the loads they take over; 20 cells
+       added, 2 moved, 6 spare cells used.
    * - E3
      - medium
      - If ``busy`` covered only the data macros, a store's tag lookup meeting a same-way load
@@ -269,8 +270,8 @@ copy (``make eco-source``).
      - ``[frozen]`` kept no macro, so a moved macro would pass the ECO's own sign-off.
      - ``[frozen]`` cannot hold placement while 300 cells may move, so the floorplan check runs
        on the ECO layout and holds every macro to its base place and orientation.
-     - ``make check-floorplan`` on the ECO layout
-     - pending, as E1.
+     - the floorplan check on the ECO layout (``make eco-floorplan``)
+     - shown: the check passes on the ECO layout.
    * - E6
      - low
      - The flop on a reset other than the core flops' would clear late in ``test_mode``.
@@ -282,8 +283,9 @@ copy (``make eco-source``).
      - low
      - A chain neighbour of the new flop on a gated leaf would need hold margin in shift.
      - The flop joins a chain between two flops on its own leaf of the free ``clk`` tree.
-     - scan flush of the ECO netlist; shift hold at FF
-     - pending, as E1.
+     - scan flush of the ECO netlist (``make eco-scan-flush``); shift hold at FF
+     - shown for the flush: all 16 chains return their patterns, chain 7 with 1,038 flops. Shift
+       hold rests on the ECO's sign-off.
    * - E8
      - low
      - "Near one half" gave verification no bound for the conflict share.
@@ -307,8 +309,8 @@ copy (``make eco-source``).
      - With every other cell locked, an upsized cell in a full channel cannot be legalized.
      - The ECO unlocks the neighbours within a few rows of each new cell and counts them in
        ``cells_moved`` (at most 300).
-     - ECO run record (``cells_moved``)
-     - pending, as E1.
+     - ``make eco-flow`` and the goal ``cells_moved`` of the ECO's sign-off
+     - shown in the flow: 2 cells moved.
 
 The stalled-response case (``eco_stalled_response``), the priority after ``rp_rst_n`` alone
 (``eco_reset_rp``) and the first accepted loads after the core reset (``eco_reset_core``) pass
