@@ -22,6 +22,7 @@ typical-only timing views are estimates.
 12  both routes untimed [g]      GDS           -4.1     -4    +8.9         5        n/a       reverted
 13  equal chains, sign-off       GDS           n/a [k]  n/a   n/a          4        n/a       not judged
 14  layout D, sign-off           GDS           +24.7    0     +12.0        4        0         11,136 [e]
+15  ECO on layout D, sign-off    GDS           +18.7    0     +11.3        n/a [l]  0         62.9%
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -33,7 +34,8 @@ comes later. [g] The flow's extracted figures after the routed hold repair; the 
 figures are in ``closure_d.rst``. [h] Router violations. [i] ``closure_d.rst``. [j] Final
 route; the first, timing-driven route of the stage has 3 tracks. [k] Stopped on a slew miss
 at two clock gates' SE pins, mended in the routed repair for run 14. Runs 11 and 14 passed the
-whole sign-off; run 14 is layout D (utilization 62.8%).
+whole sign-off; run 14 is layout D (utilization 62.8%). [l] The ECO's incremental route
+stops on any overflow, and it did not stop.
 
 Records
 -------
@@ -44,4 +46,5 @@ Records
 - ``signoff_c.rst``: run 6.
 - ``closure_d.rst``: runs 7 to 14, the outline, hold, port buffer, overflow and macro clock
   fixes, the equivalence miss of the first build, and the whole sign-off of layout D.
-- ``signoff.csv``: the figures that the sign-off command recorded.
+- ``eco_a.rst``: run 15, the ECO revision on layout D.
+- ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
