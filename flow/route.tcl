@@ -12,8 +12,10 @@ if {$stage eq "global"} {
   routing_layers
 
   # GLOBAL ROUTE
-  # Overflow is accepted so that its report is written; the overflow check judges it.
-  global_route -congestion_report_file $reports/13_grt_congestion_first.rpt -allow_congestion -verbose
+  # Overflow is accepted so that its report is written; the overflow check judges it. Both routes
+  # of the stage are untimed, so that repair sees the kind of route that detailed routing follows.
+  global_route -congestion_report_file $reports/13_grt_congestion_first.rpt -critical_nets_percentage 0 \
+    -allow_congestion -verbose
   estimate_parasitics -global_routing
   report_stage global_route
 
@@ -25,9 +27,9 @@ if {$stage eq "global"} {
   detailed_placement
   global_route -end_incremental
 
-  # The final route gives the stage's congestion table and the guides for detailed routing. It is
-  # not timing-driven: the timing-driven route detoured critical nets through the tag macros' pin
-  # edges and left a few tracks of overflow there.
+  # The final route gives the stage's congestion table and the guides for detailed routing. A
+  # timing-driven route detoured critical nets through the tag macros' pin edges and over way 0,
+  # and left a few tracks of overflow there.
   global_route -congestion_report_file $reports/13_grt_congestion.rpt -critical_nets_percentage 0 \
     -allow_congestion -verbose
   estimate_parasitics -global_routing

@@ -65,6 +65,19 @@ proc links_between_leaves {} {
   return $count
 }
 
+proc link_length {} {
+  set total 0
+  dict for {inst root} $::flops {
+    if {$root ne "clk"} continue
+    set source [scan_source $inst]
+    if {$source eq ""} continue
+    lassign [centre $source] x1 y1
+    lassign [centre $inst] x2 y2
+    incr total [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
 # CHAIN ENDS
 # The head is the net behind the scan_in port's buffers. The tail is the input pin of the buffer
 # nearest the last flop on the way to the scan_out port whose input net serves that way alone.
@@ -123,6 +136,7 @@ for {set chain 0} {$chain < $columns} {incr chain} {
   dict set tails $chain [chain_tail $chain]
 }
 set links_before [links_between_leaves]
+set length_before [link_length]
 
 # UNSTITCH
 # Buffers that setup repair put on a link are left without a load and are removed.
@@ -205,24 +219,51 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 
 # ORDER
-# Down the west half of a column by group and back up the east half, and inside a group along
-# the same direction.
+# Down the west half of a column by group and back up the east half. Inside a group each flop is
+# followed by the nearest one left. Ordering a group by height alone zigzagged its links across
+# the group's width, and those links crowded the band's west mouth and the wires over way 0.
+proc walk {insts x y} {
+  set left [lmap inst $insts { list $inst {*}[centre $inst] }]
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach item $left {
+      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
 proc order_column {entries} {
   set sorted [lsort -integer -index 1 $entries]
   set half [expr {[llength $sorted] / 2}]
   set down [lsort -integer -decreasing -index 2 [lrange $sorted 0 [expr {$half - 1}]]]
   set up [lsort -integer -index 2 [lrange $sorted $half end]]
-  set order {}
-  foreach entry $down {
-    set placed [lmap inst [lindex $entry 3] { list $inst {*}[centre $inst] }]
-    lappend order {*}[lmap item [lsort -integer -decreasing -index 2 $placed] { lindex $item 0 }]
+  set first [lindex [concat $down $up] 0]
+  set x [lindex $first 1]
+  set y [[[ord::get_db_block] getCoreArea] yMax]
+  if {![llength $down]} {
+    set y [[[ord::get_db_block] getCoreArea] yMin]
   }
-  foreach entry $up {
-    set placed [lmap inst [lindex $entry 3] { list $inst {*}[centre $inst] }]
-    lappend order {*}[lmap item [lsort -integer -index 2 $placed] { lindex $item 0 }]
+  set order {}
+  foreach entry [concat $down $up] {
+    set part [walk [lindex $entry 3] $x $y]
+    lappend order {*}$part
+    lassign [centre [lindex $part end]] x y
   }
   return $order
 }
+
 
 # STITCH
 for {set chain 0} {$chain < $columns} {incr chain} {
@@ -244,4 +285,5 @@ for {set chain 0} {$chain < $columns} {incr chain} {
   puts "scan chain $chain: [llength $members] flops in [llength [dict get $column_groups $chain]] leaf groups"
 }
 set links_after [links_between_leaves]
+puts [format "scan link length: %.0f um before the new order, %.0f um after" $length_before [link_length]]
 puts "scan links between clock leaves: $links_before before the new order, $links_after after; $removed link buffers removed"
