@@ -126,7 +126,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
    int             occupancy_1[2];        // flight size at the end of the previous cycle
    int             occupancy_2[2];        // and of the one before
    bit             ready_1[2];
-@@ -396,6 +408,7 @@
+@@ -399,6 +411,7 @@
      end
      waiting.delete();
      pairs.delete();
@@ -134,7 +134,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
      store_queue.delete();
      store_miss_guard = 1'b0;
      wake_due.delete();
-@@ -602,6 +615,7 @@
+@@ -605,6 +618,7 @@
          entry.prediction = model.expect_load(entry.load.address, entry.load.size);
          entry.tlb_ok = model.tlb_present(entry.prediction.vpn);
          entry.pair = -1;
@@ -142,7 +142,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
          entry.measured = measuring && now >= window_start && now < window_end;
          if (latency_checks && !entry.tlb_ok && !model.tlb_outstanding && tlb_request_due < 0)
            tlb_request_due = now + 6;
-@@ -614,10 +628,18 @@
+@@ -617,10 +631,18 @@
        end
  
      if (accepted[0] && accepted[1]) begin
@@ -163,7 +163,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
        if (first[11:6] == second[11:6] && microtag(first) == microtag(second)) begin
          flight[0][flight[0].size() - 1].pair = next_pair;
          flight[1][flight[1].size() - 1].pair = next_pair;
-@@ -644,6 +666,22 @@
+@@ -647,6 +669,22 @@
      pairs.delete(pair);
    endfunction
  
@@ -186,7 +186,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
    function automatic void respond_loads(longint now);
      // A wake counts only for misses that left in earlier cycles.
      if (ld_wake_valid === 1'b1) begin
-@@ -661,7 +699,7 @@
+@@ -664,7 +702,7 @@
              push_store({model.translate(load.address[47:12]), load.address[11:4], 4'h0}, random_chunk(), 16'hFFFF);
              load.store_after_hit = 1'b0;
            end
@@ -195,7 +195,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
          end else begin
            remaining.push_back(waiting[w]);
          end
-@@ -695,6 +733,7 @@
+@@ -698,6 +736,7 @@
                              ld_rsp_hit[k] ? "hit" : (ld_rsp_replay[k] ? "replay" : "miss"), ld_rsp_fbid[k],
                              entry.prediction.line);
        if (entry.pair >= 0) check_pair(entry.pair, k, ld_rsp_hit[k], ld_rsp_replay[k]);
@@ -203,7 +203,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
        if (log_responses)
          response_log.push_back('{k, entry.prediction.line, entry.accepted,
                                   ld_rsp_hit[k] ? 0 : (ld_rsp_replay[k] ? 2 : 1)});
-@@ -722,7 +761,7 @@
+@@ -725,7 +764,7 @@
          replay_count[entry.load.serial] = entry.load.replays;
          if (entry.load.replays > 3000)
            fail($sformatf("load %h replayed %0d times", entry.load.address, entry.load.replays));
@@ -212,7 +212,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
        end else begin
          waiter_t waiter;
          if ($isunknown(ld_rsp_fbid[k])) fail($sformatf("ld%0d miss with an unknown entry", k));
-@@ -1118,6 +1157,7 @@
+@@ -1124,6 +1163,7 @@
      load.serial = next_serial++;
      load.replays = 0;
      load.store_after_hit = store_after_hit;
@@ -220,7 +220,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
      issue_queue[port].push_back(load);
      return load.serial;
    endfunction
-@@ -1370,6 +1410,9 @@
+@@ -1376,6 +1416,9 @@
        check_registers();
      end
      wait_cycles(20);
@@ -230,7 +230,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
      $display("FIGURE cycles %0d", cycle);
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL %0d errors", errors);
-@@ -1409,8 +1452,13 @@
+@@ -1415,8 +1458,13 @@
    // Loads of lines never used before, over a group of sets. After the warm-up every fill
    // replaces a line: a clean one, or in the dirty phase one that was filled and stored to
    // beforehand. Half-way through a page, one load of the next page fetches its translation.
@@ -245,7 +245,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
      int     cursor;
      int     credit_base;
      bit     windowed;
-@@ -1419,9 +1467,12 @@
+@@ -1425,9 +1473,12 @@
      credit_base = model.credits_returned;
      windowed = 1'b0;
      start = cycle;
@@ -259,7 +259,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
            void'(push_load(k, compose(base + cursor / sets, first_set + 6'(cursor % sets), random_below(4), 0),
                            3'd4));
            if (cursor % sets == sets / 2)
-@@ -1444,6 +1495,7 @@
+@@ -1450,6 +1501,7 @@
      $display("fill phase: %0d fills and %0d dirty evictions in %0d cycles", window_credits, window_evictions,
               window);
      drain();
@@ -267,7 +267,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
    endtask
  
    // Fills every way of a group of sets and stores to each line, so every line is dirty.
-@@ -1467,6 +1519,7 @@
+@@ -1473,6 +1525,7 @@
      real store_rate;
      real clean_rate;
      real dirty_rate;
@@ -275,7 +275,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
  
      configure_fast();
      for (int i = 0; i < 8; i++) begin
-@@ -1516,7 +1569,7 @@
+@@ -1522,7 +1575,7 @@
      l2_latency_max = 0;
      fill_phase(CLEAN_PAGE, 6'd16, 16, 16 * WAYS + 16, FILL_WINDOW, clean_rate);
      make_dirty_sets(DIRTY_PAGE, 6'd32, 32);
@@ -284,7 +284,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
  
      // mixed traffic
      for (int k = 0; k < 2; k++) rsp_ready_percent[k] = 90;
-@@ -1536,6 +1589,9 @@
+@@ -1542,6 +1595,9 @@
      $display("FIGURE load_rate %0.4f", load_rate);
      $display("FIGURE store_rate %0.4f", store_rate);
      $display("FIGURE fill_rate %0.4f", clean_rate < dirty_rate ? clean_rate : dirty_rate);
@@ -294,7 +294,7 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
    endtask
  
    // RANDOM TRAFFIC
-@@ -2576,6 +2632,382 @@
+@@ -2780,6 +2836,382 @@
      case_end("utag_valid_all");
    endtask
  
@@ -677,9 +677,9 @@ diff -ruN a/tb/l1d_tb.sv b/tb/l1d_tb.sv
    task automatic test_directed();
      configure_fast();
      model.track_events = 1'b0;
-@@ -2602,6 +3034,12 @@
-       fail("the tag macro model takes no injected errors");
-     end
+@@ -2808,6 +3240,12 @@
+     case_plru_every_set();
+     case_install_utag_with_tag();
      case_utag_valid_all();
 +    case_eco_reset_core();
 +    case_eco_alternate();

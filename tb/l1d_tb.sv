@@ -306,6 +306,9 @@ module l1d_tb;
   int             fill_gap_percent;
   int             fill_shared_percent;
   bit             fill_hold[line_t];
+  line_t          pause_line;            // its fill holds pause_beat back for pause_cycles
+  int             pause_beat = -1;
+  int             pause_cycles;
   logic [1:0]     fill_state_for[line_t];
   bit             fill_active;
   logic [1:0]     fill_id;
@@ -917,7 +920,10 @@ module l1d_tb;
       l2_fill_valid <= 1'b0;
       return;
     end
-    if (random_percent(fill_gap_percent)) begin
+    if (fill_line == pause_line && fill_beat == pause_beat && pause_cycles > 0) begin
+      pause_cycles--;
+      l2_fill_valid <= 1'b0;
+    end else if (random_percent(fill_gap_percent)) begin
       l2_fill_valid <= 1'b0;
     end else begin
       l2_fill_valid <= 1'b1;
@@ -2462,6 +2468,204 @@ module l1d_tb;
     case_end("plru_order");
   endtask
 
+  // Nine pages share the eight ways of every set, so each set has one page absent. A round
+  // points every set at a chosen victim with three hits on one port: the victim's partner,
+  // a way of the other pair in its half, then a way of the other half. The absent line then
+  // misses and must replace the victim and leave the other seven lines in place. Over the
+  // four rounds each set is driven by each port into each half.
+  localparam int PLRU_PAGES = WAYS + 1;
+
+  int plru_page_in[SETS][WAYS];         // page held by each way
+  int plru_absent[SETS];
+
+  function automatic line_t plru_line(int page, int set);
+    return line_of(case_page(24, 16'(page)), 6'(set));
+  endfunction
+
+  // the way hit in each step of a round
+  function automatic int plru_step_way(int victim, int step, int set);
+    if (step == 0) return victim ^ 1;
+    if (step == 1) return victim ^ (2 + set % 2);
+    return victim ^ (4 + (set / 2) % 4);
+  endfunction
+
+  // Loads each listed line once and waits for every load to hit. The loads go out a page at a
+  // time so that nine pages do not churn the micro-DTLB.
+  task automatic plru_load_lines(int ports[$], int pages[$], int sets[$], int chunk);
+    int serials[$];
+    for (int page = 0; page < PLRU_PAGES; page++)
+      foreach (pages[k])
+        if (pages[k] == page)
+          serials.push_back(push_load(ports[k], compose(case_page(24, 16'(page)), 6'(sets[k]), 2'(chunk), 0),
+                                      3'd4));
+    foreach (serials[k]) wait_load(serials[k]);
+  endtask
+
+  task automatic case_plru_every_set();
+    int victim[SETS];
+    int requests[SETS][WAYS];
+    int ports[$];
+    int pages[$];
+    int sets[$];
+    int evicted;
+    case_begin();
+    core_reset(8);
+    wait_up();
+
+    // pages 0 to 7 fill ways 0 to 7, lowest invalid way first
+    for (int w = 0; w < WAYS; w++) begin
+      ports.delete();
+      pages.delete();
+      sets.delete();
+      for (int s = 0; s < SETS; s++) begin
+        ports.push_back(s % 2);
+        pages.push_back(w);
+        sets.push_back(s);
+        plru_page_in[s][w] = w;
+      end
+      plru_load_lines(ports, pages, sets, 0);
+    end
+    for (int s = 0; s < SETS; s++) plru_absent[s] = WAYS;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int s = 0; s < SETS; s++) victim[s] = 4 * ((round / 2 + s) % 2) + (s + round) % 4;
+
+      for (int step = 0; step < 3; step++) begin
+        ports.delete();
+        pages.delete();
+        sets.delete();
+        for (int s = 0; s < SETS; s++) begin
+          ports.push_back(round % 2);
+          pages.push_back(plru_page_in[s][plru_step_way(victim[s], step, s)]);
+          sets.push_back(s);
+        end
+        plru_load_lines(ports, pages, sets, 1);
+      end
+
+      // Four sets at a time, with four different victims, so no victim's data macro has a fill
+      // pending from another set when its lookup runs.
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < WAYS; w++) requests[s][w] = request_count(plru_line(plru_page_in[s][w], s));
+      for (int first = 0; first < SETS; first += 4) begin
+        ports.delete();
+        pages.delete();
+        sets.delete();
+        for (int s = first; s < first + 4; s++) begin
+          ports.push_back(s % 2);
+          pages.push_back(plru_absent[s]);
+          sets.push_back(s);
+        end
+        plru_load_lines(ports, pages, sets, 2);
+      end
+      for (int s = 0; s < SETS; s++) begin
+        evicted = plru_page_in[s][victim[s]];
+        plru_page_in[s][victim[s]] = plru_absent[s];
+        plru_absent[s] = evicted;
+      end
+
+      // the other seven lines of every set still hit
+      ports.delete();
+      pages.delete();
+      sets.delete();
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < WAYS; w++)
+          if (w != victim[s]) begin
+            ports.push_back(w % 2);
+            pages.push_back(plru_page_in[s][w]);
+            sets.push_back(s);
+          end
+      plru_load_lines(ports, pages, sets, 3);
+      for (int s = 0; s < SETS; s++)
+        for (int w = 0; w < WAYS; w++)
+          if (w != victim[s] && request_count(plru_line(plru_page_in[s][w], s)) != requests[s][w])
+            fail($sformatf("round %0d: set %0d lost way %0d after hits on port %0d, the pseudo-LRU victim is way %0d",
+                           round, s, w, round % 2, victim[s]));
+      if (errors != case_errors) break;
+    end
+    case_end("plru_every_set");
+  endtask
+
+  // A line's microtag must appear together with its tag, so a load that meets an install
+  // never counts in mispredict_tag while every microtag of its set names one line. Two fills
+  // finish together here: a dirty probe in the first fill's way holds its last writes back
+  // while the second fill's beats arrive, and a second probe starts as they end. Both ports
+  // load the first line in every cycle. The second fill is released at several delays and
+  // pauses before one of its beats, so the writes of the two fills interleave in many ways.
+  localparam logic [5:0] INSTALL_SET       = 6'd20;   // empty, so its fill takes way 0
+  localparam logic [5:0] INSTALL_OTHER_SET = 6'd21;   // way 0 taken, so its fill takes way 1
+  localparam logic [5:0] INSTALL_PROBE_SET = 6'd22;   // a dirty line in way 0
+  localparam logic [5:0] INSTALL_EMPTY_SET = 6'd23;
+
+  task automatic case_install_utag_with_tag();
+    page_t       probed;
+    page_t       first_page;
+    page_t       second_page;
+    line_t       first;
+    line_t       second;
+    logic [47:0] address;
+    logic [31:0] count;
+    case_begin(1'b0);
+    core_reset(8);
+    wait_up();
+    probed = case_page(25, 16'h0002);
+    load_until_hit(0, compose(case_page(25, 16'h0001), INSTALL_OTHER_SET, 0, 0));
+    load_until_hit(0, compose(probed, INSTALL_PROBE_SET, 0, 0));
+    push_store(physical(probed, INSTALL_PROBE_SET, 0), random_chunk(), 16'hFFFF);
+    wait_stores();
+    drain();
+
+    for (int delay = 0; delay < 6; delay++)
+      for (int beat = 1; beat < 4; beat++) begin
+        first_page = case_page(25, 16'(8'h10 + 8 * delay + 2 * beat));
+        second_page = first_page + 1;
+        address = compose(first_page, INSTALL_SET, 1, 0);
+        first = line_of(first_page, INSTALL_SET);
+        second = line_of(second_page, INSTALL_OTHER_SET);
+
+        // the second line takes entry 0 and the first line entry 1
+        fill_hold[first] = 1'b1;
+        fill_hold[second] = 1'b1;
+        void'(push_load(0, compose(second_page, INSTALL_OTHER_SET, 0, 0), 3'd4));
+        wait_cycles(2);
+        void'(push_load(0, address, 3'd4));
+        wait_until_requested(second, 1);
+        wait_until_requested(first, 1);
+        wait_cycles(4);
+        pause_line = second;
+        pause_beat = beat;
+        pause_cycles = 1;
+        fork
+          begin
+            fill_hold[first] = 1'b0;
+            wait_cycles(4 + delay);
+            fill_hold[second] = 1'b0;
+          end
+          begin
+            push_probe(line_of(probed, INSTALL_PROBE_SET), PROBE_DOWNGRADE);
+            wait_cycles(2);
+            push_probe(line_of(probed, INSTALL_EMPTY_SET), PROBE_INVALIDATE);
+          end
+          repeat (40) begin
+            for (int k = 0; k < 2; k++)
+              if (issue_queue[k].size() == 0) void'(push_load(k, address, 3'd4));
+            @(cycle_done);
+          end
+        join
+        drain();
+        pause_beat = -1;
+
+        // empty both ways again, and make the probed line dirty again through an upgrade
+        push_probe(first, PROBE_INVALIDATE);
+        push_probe(second, PROBE_INVALIDATE);
+        push_store(physical(probed, INSTALL_PROBE_SET, 0), random_chunk(), 16'hFFFF);
+        wait_stores();
+        drain();
+      end
+    register_read(REGISTER_MISPREDICT0, count);
+    if (count != 0) fail($sformatf("%0d loads that met an install counted as mispredicted", count));
+    case_end("install_utag_with_tag");
+  endtask
+
   // A tag error in each way in turn. The downgrade rewrites the high word in S with one data
   // bit flipped, so the following invalidate probe is the first reader of the bad way.
   localparam logic [5:0] PROBE_PARITY_SET = 6'd58;
@@ -2601,6 +2805,8 @@ module l1d_tb;
     end else begin
       fail("the tag macro model takes no injected errors");
     end
+    case_plru_every_set();
+    case_install_utag_with_tag();
     case_utag_valid_all();
   endtask
 
