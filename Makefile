@@ -67,11 +67,12 @@ slvt-share-fault:
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 FINAL_DEF := $(FLOW_DIR)/final.def
 OWN_CHECKS := check-floorplan-final slvt-share-final scan-flush-final macro-pins grt-overflow clock-report \
-              worst-paths reset-xsim reset-xsim-netlist
+              worst-paths reset-xsim reset-xsim-netlist reset-xsim-final
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/final.def
-ECO_OWN_CHECKS := eco-floorplan eco-slvt-share eco-scan-flush eco-macro-pins eco-check
+ECO_OWN_CHECKS := eco-floorplan eco-slvt-share eco-scan-flush eco-macro-pins eco-check eco-reset-xsim \
+                  eco-reset-xsim-netlist
 
-.PHONY: signoff-base signoff-eco eco-bench $(ECO_OWN_CHECKS)
+.PHONY: signoff-base signoff-eco eco-bench reset-xsim-final $(ECO_OWN_CHECKS)
 
 signoff:
 	status=0; \
@@ -108,6 +109,10 @@ eco-scan-flush: eco-flow
 
 eco-macro-pins: eco-flow
 	python3 scripts/macro_pins.py --def $(ECO_FINAL_DEF)
+
+# The four-state reset simulation on the routed netlist, with scan, tree and hold cells.
+reset-xsim-final: finish
+	$(RESET_XSIM) --name final --netlist $(FINAL_DEF:.def=.v)
 
 check-floorplan-final: finish
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/settings.tcl

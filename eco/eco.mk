@@ -100,3 +100,13 @@ eco-check: eco-flow
 eco-check-fault: synth eco-synth
 	! python3 eco/eco_patch.py --platform $(ECO_PLATFORM) --check $(SYNTH_NETLIST) \
 	  --reference $(ECO_SYNTH_DIR)/bermuda_l1d.v --rounds 1
+
+# The four-state reset simulation on the patched RTL and on the routed ECO netlist. Its loads miss
+# a cold cache, so the priority flop's value does not reach an output there.
+.PHONY: eco-reset-xsim eco-reset-xsim-netlist
+
+eco-reset-xsim: eco-source
+	$(RESET_XSIM) --build $(CHECKS_DIR)/reset_xsim_eco --design $(ECO_SRC)/design.json
+
+eco-reset-xsim-netlist: eco-flow
+	$(RESET_XSIM) --build $(CHECKS_DIR)/reset_xsim_eco --name netlist --netlist $(ECO_FLOW_DIR)/final.v

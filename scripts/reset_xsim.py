@@ -22,11 +22,13 @@ UNKNOWN = re.compile(r"(\w+) is unknown in clk cycle (\d+)")
 
 
 # The kit models only the RVT cells. The LVT and SLVT cells share their function, so each model is
-# repeated under their names, and the UDP tables that every file repeats are kept once.
+# repeated under their names, and the UDP tables that every file repeats are kept once. Fill, decap
+# and tap cells, which a routed netlist holds in every flavour, come from the empty models.
 def write_cell_models(path, flow_home):
     modules = {}
     primitives = {}
-    for source in sorted(glob.glob(os.path.join(flow_home, CELL_MODELS, "asap7sc7p5t_*_RVT_*.v"))):
+    physical = os.path.join(flow_home, PHYSICAL_MODEL)
+    for source in sorted(glob.glob(os.path.join(flow_home, CELL_MODELS, "asap7sc7p5t_*_RVT_*.v"))) + [physical]:
         with open(source, errors="replace") as f:
             text = f.read()
         for match in re.finditer(r"^module\s+(\w+)_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S):
@@ -74,8 +76,7 @@ def main():
         if options.netlist:
             cell_models = os.path.join(options.build, "cells.v")
             write_cell_models(cell_models, flow_home)
-            sources = [os.path.abspath(options.netlist), os.path.abspath(cell_models),
-                       os.path.join(flow_home, PHYSICAL_MODEL)]
+            sources = [os.path.abspath(options.netlist), os.path.abspath(cell_models)]
         else:
             with open(options.design) as f:
                 design = json.load(f)
