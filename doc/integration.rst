@@ -10,9 +10,9 @@ behind the figures here are in doc/plan.rst.
 Outline, pins and routing
 =========================
 
-The outline is layout D's. The LEF in the views of layout D (commit ed33029) reads
-``SIZE 161.778 BY 242.667``, the die of ``build/flow/final.def`` (1000 units per um), and the
-core is the span of that file's 882 rows.
+The outline is layout E's, the same as layout D's. The LEF in the views of layout E (commit
+2890d0f) reads ``SIZE 161.778 BY 242.667``, the die of ``build/flow/final.def`` (1000 units per
+um), and the core is the span of that file's 882 rows.
 
 =========== ==============================================================
 item        value
@@ -78,11 +78,12 @@ both        10 ns in ``shift`` scan shift, with ``scan_en`` and ``test_mode`` at
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold, with
 35 ps setup and 8 ps hold uncertainty and 5% derates (``constraints/func.sdc``). Each clock has
-its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (45 to 63 ps at SS and 32 to 53 ps at FF on layout D, ``make clock-report``).
+its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (38.5 to 64.3 ps
+at SS and 32.5 to 48.2 ps at FF on layout E, ``make clock-report``).
 
 The insertion delay from the clock port is in each Liberty model as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk`` and ``rp_clk``, and the top takes it from there. The
-figures below are from the views of layout D (commit ed33029). The Liberty figures are rising, at
+figures below are from the views of layout E (commit 2890d0f). The Liberty figures are rising, at
 0 ps transition on the clock pin. The reference is the register that the view constraints count
 from, early and late with derates. The plain SDC files count their port delays from it, and the
 logs of ``make views`` print it.
@@ -90,9 +91,9 @@ logs of ``make views`` print it.
 ====== ============= ================= ================= ================ ================
 corner supply, temp. ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
 ====== ============= ================= ================= ================ ================
-SS     0.63 V, 100 C 230.5 / 330.8 ps  278.1 / 326.2 ps  46.4 / 50.2 ps   54.2 / 64.5 ps
-TT     0.70 V, 25 C  163.8 / 251.7 ps  228.5 / 265.3 ps  35.0 / 38.0 ps   39.7 / 46.9 ps
-FF     0.77 V, 0 C   127.2 / 208.1 ps  164.0 / 193.8 ps  28.3 / 31.0 ps   31.9 / 37.5 ps
+SS     0.63 V, 100 C 228.1 / 326.1 ps  276.7 / 324.8 ps  46.4 / 50.3 ps   54.2 / 64.5 ps
+TT     0.70 V, 25 C  168.3 / 248.5 ps  220.3 / 256.2 ps  34.9 / 38.0 ps   39.7 / 46.9 ps
+FF     0.77 V, 0 C   131.2 / 205.1 ps  167.5 / 194.2 ps  28.3 / 31.0 ps   31.9 / 37.5 ps
 ====== ============= ================= ================= ================ ================
 
 Port budgets
@@ -116,8 +117,8 @@ every port, in ``shift``            both              30% (3.0 ns)      30% (3.0
 =================================== ================= ================= =================
 
 The constraints in ``build/views`` turn each budget into a plain figure from the clock edge at
-the port. At SS in the views of layout D (commit ed33029) the 530 ps load input budget reads
-856.2 ps and the 590 ps output budget 311.9 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+the port. At SS in the views of layout E (commit 2890d0f) the 530 ps load input budget reads
+854.8 ps and the 590 ps output budget 313.3 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
 outputs see 10 fF in the block's timing (``driver`` and ``load_ff`` in the limits). The Liberty
 models are written without the driving cell, so their arcs take the top's real transition.
 
@@ -133,7 +134,7 @@ tester drives the reset directly.
 The block bounds each reset by one cycle of its clock into the first synchronizer stage (1176 ps
 and 5000 ps, 10 ns in ``shift``), with no hold check. The Liberty models cannot carry that
 exception and show both resets as setup and hold arcs against their clocks (``rst_n`` asks for
-259 ps of hold against ``clk`` in the SS model of the views of layout D, commit ed33029). The
+260 ps of hold against ``clk`` in the SS model of the views of layout E, commit 2890d0f). The
 top must constrain ``rst_n`` and ``rp_rst_n`` as asynchronous, with a maximum delay and no hold
 check, and must not repair hold on them.
 
@@ -145,23 +146,19 @@ columns and chain 15 the 80 ``rp_clk`` flops of the register port. They are stit
 after global placement, and the ``clk`` chains are cut again after the clock tree so that a link
 stays on one leaf of the tree wherever it can. The macros are not in the chains. The scan flops
 (``SDFH*``) have only a QN output, so a chain with an odd number of flops inverts. The table
-gives the chains in the views of layout D (commit ed33029), from the ``scan chain`` lines of
-``build/flow/logs/12_cts.log``. Traced through the netlist from ``scan_in`` to ``scan_out``, the
-chains have the same lengths, and their links hold buffers but no inverters. The test program
-takes lengths and sense from the netlist of the revision.
+gives the chains in the views of layout E (commit 2890d0f), from the ``scan chain`` lines of
+``build/flow/logs/12_cts.log`` (chain 15 from ``10_scan_stitch.log``). Traced through the netlist
+from ``scan_in`` to ``scan_out``, the chains have the same lengths and sense. Their links hold
+buffers, and a few also pass through inverter pairs that timing repair put on a flop's output, so
+no link inverts. The test program takes lengths and sense from the netlist of the revision.
 
-===== ===== ======= ===== ===== =======
-chain flops inverts chain flops inverts
-===== ===== ======= ===== ===== =======
-0     1,042 no      8     1,030 no
-1     1,031 yes     9     1,038 no
-2     1,052 no      10    1,032 no
-3     1,038 no      11    1,039 yes
-4     1,017 yes     12    1,043 yes
-5     1,034 no      13    1,051 yes
-6     1,050 no      14    1,026 no
-7     1,029 yes     15    80    no
-===== ===== ======= ===== ===== =======
+========= ===== =======
+chains    flops inverts
+========= ===== =======
+0 to 11   1,037 yes
+12 to 14  1,036 no
+15        80    no
+========= ===== =======
 
 Shift runs at 10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` holds
 every clock gate open and bypasses both reset synchronizers. In functional mode the top must hold
@@ -183,7 +180,8 @@ The ECO revision alternates the winner after each conflict. It is built by the E
 routed base database into ``build/eco/flow``, and its views by ``make views
 VIEW_FLOW_DIR=build/eco/flow VIEW_NAME=bermuda_l1d_eco``. The ECO adds one flop in
 ``l1d_way_select`` and moves at most 300 instances. The flop joins one of chains 0 to 14, so that
-chain's length and sense must be read from the ECO netlist.
+chain's length and sense must be read from the ECO netlist. On layout E it joins chain 7, which
+then holds 1,038 flops and does not invert.
 
 Hand-off views
 ==============
@@ -211,7 +209,7 @@ register's clock pin, whose latency differs by corner. They keep the block's cro
 exceptions by internal pin name, for timing the block flat inside the top. Shift timing at the
 top needs the netlist, SPEF and shift SDC, since the Liberty models are ``func`` only.
 
-The views committed at ed33029 are the views of layout D, written from ``build/flow/final.odb``
+The views committed at 2890d0f are the views of layout E, written from ``build/flow/final.odb``
 on the outline above.
 
 Estimates
