@@ -23,19 +23,26 @@ typical-only timing views are estimates.
 13  equal chains, sign-off       GDS           n/a [k]  n/a   n/a          4        n/a       not judged
 14  layout D, sign-off           GDS           +24.7    0     +12.0        4        0         11,136 [e]
 15  ECO on layout D, sign-off    GDS           +18.7    0     +11.3        n/a [l]  0         62.9%
+16  scan order by nearest flop   GDS [g]       +10.5    0     +8.2         4 / 0    0 [h]     n/a
+17  and untimed first route [g]  GDS           +27.3    0     +13.2        1 / 0    0 [h]     layout E
+18  leaves of at most 20 um      global route  n/a      n/a   n/a          3        n/a       rejected
+19  layout E, clean sign-off     GDS           +35.8    0     +13.3        1 / 0    0         11,170 [e]
+20  ECO on layout E, sign-off    GDS           +28.0    0     +13.3        1 [m]    0         62.9%
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
 (run 2) to spare. [b] Synthesized cell area with the 24 macros. [c] Ideal clocks, before the
-clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; func FF was
--7.2. [e] Standard-cell area without fill, taps or macros; utilization 63.6% (run 4) and 63.5%
-(run 6). [f] The flow's figure at global route after its repair, FF; the routed hold repair
-comes later. [g] The flow's extracted figures after the routed hold repair; the sign-off
-figures are in ``closure_d.rst``. [h] Router violations. [i] ``closure_d.rst``. [j] Final
-route; the first, timing-driven route of the stage has 3 tracks. [k] Stopped on a slew miss
-at two clock gates' SE pins, mended in the routed repair for run 14. Runs 11 and 14 passed the
-whole sign-off; run 14 is layout D (utilization 62.8%). [l] The ECO's incremental route
-stops on any overflow, and it did not stop.
+clock tree. [d] Shift mode at SS, on the two resets into their synchronizers; func FF was -7.2.
+[e] Standard-cell area without fill, taps or macros; utilization 63.6% (run 4) and 63.5% (run
+6). [f] The flow's figure at global route after its repair, FF; the routed hold repair comes
+later. [g] The flow's extracted figures after the routed hold repair; the sign-off figures are
+in ``closure_d.rst`` and ``closure_e.rst``. [h] Router violations. [i] ``closure_d.rst``. [j]
+Final route; the first, timing-driven route of the stage has 3 tracks. [k] Stopped on a slew
+miss at two clock gates' SE pins, mended in the routed repair for run 14. Runs 11 and 14 passed
+the whole sign-off; run 14 is layout D (utilization 62.8%). [l] Not recorded. An earlier note
+said that the ECO's incremental route stops on any overflow; run 20 shows that it reports
+overflow over the reserve (GRT-9010) and goes on. [m] The ECO's incremental route, 1 track over
+the reserve with free tracks. Overflow in runs 16 and 17 is first / final route.
 
 Records
 -------
@@ -47,4 +54,6 @@ Records
 - ``closure_d.rst``: runs 7 to 14, the outline, hold, port buffer, overflow and macro clock
   fixes, the equivalence miss of the first build, and the whole sign-off of layout D.
 - ``eco_a.rst``: run 15, the ECO revision on layout D.
+- ``closure_e.rst``: runs 16 to 20, the scan order and first route of layout E, the new bench
+  cases and the clean ``make signoff`` of both revisions.
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
