@@ -161,3 +161,16 @@ four-state reset on the patched RTL and the routed ECO netlist.
 of both revisions passed. Two commits that changed only documents (``doc/integration.rst`` and
 the layout picture) landed while the run went on, so the ECO's own checks copied the patched
 sources again; every later stage kept its result.
+
+Release runs
+------------
+
+``signoff run --release`` was then run on each revision on the same build, one after the other,
+with the figures of ``runs/signoff.csv`` compared by ``record``::
+
+    SIGNOFF PASS bermuda_l1d: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bermuda_l1d_eco: 31 passed; not applicable: antenna, levels, faults
+
+The release is marked 1.0 in the README, which says that it is not signed off on the
+global-route overflow. The CI command passed in a clean clone of commit 2628701 with an empty
+home folder (``ci: 7 passed, 0 failed`` in 7.5 minutes).
