@@ -101,6 +101,12 @@ eco-check-fault: synth eco-synth
 	! python3 eco/eco_patch.py --platform $(ECO_PLATFORM) --check $(SYNTH_NETLIST) \
 	  --reference $(ECO_SYNTH_DIR)/bermuda_l1d.v --rounds 1
 
+# Overflow of the ECO's incremental routes, as in the base revision's check.
+.PHONY: eco-grt-overflow
+
+eco-grt-overflow: eco-flow
+	$(GRT_OVERFLOW) $(ECO_FLOW_DIR)/logs/16_eco_patch.log $(ECO_FLOW_DIR)/logs/17_eco_repair.log
+
 # The four-state reset simulation on the patched RTL and on the routed ECO netlist. Its loads miss
 # a cold cache, so the priority flop's value does not reach an output there.
 .PHONY: eco-reset-xsim eco-reset-xsim-netlist

@@ -15,8 +15,8 @@ define route_stage
 	  sh -c '$(5) $(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
-.PHONY: cts grt route hold-eco finish clock-report worst-paths grt-overflow grt-overflow-fault macro-pins macro-pins-fault \
-        layout-picture
+.PHONY: cts grt route hold-eco finish clock-report worst-paths grt-overflow macro-pins macro-pins-fault \
+        layout-picture route-probe
 
 cts: place
 	$(call route_stage,12_cts,flow/cts.tcl,flow/macro_clock.tcl scripts/scan_lib.tcl scripts/scan_reorder.tcl $(FLOW_DIR)/11_placed.odb,$(FLOW_DIR)/12_cts.odb $(FLOW_DIR)/12_cts.def)
@@ -43,12 +43,10 @@ clock-report: finish
 worst-paths: finish
 	$(call route_stage,worst_paths,scripts/worst_paths.tcl,$(FLOW_DIR)/final.odb,$(ROUTE_REPORTS)/worst_paths_final.rpt,PATHS_STAGE=final)
 
-# The hold ECO's incremental route runs without -allow_congestion, so overflow there stops its stage.
-grt-overflow: grt
-	python3 scripts/grt_overflow.py $(FLOW_DIR)/logs/13_grt.log
-
-grt-overflow-fault:
-	! python3 scripts/grt_overflow.py tests/cases/grt_overflow.log
+# Every global route of the stages counts: the first and final routes of the global-route stage,
+# its incremental update after repair, and the hold ECO's incremental update.
+grt-overflow: hold-eco
+	$(GRT_OVERFLOW) $(FLOW_DIR)/logs/13_grt.log $(FLOW_DIR)/logs/15_hold_eco.log
 
 macro-pins: finish
 	python3 scripts/macro_pins.py --def $(FLOW_DIR)/final.def
@@ -59,3 +57,18 @@ macro-pins-fault:
 # The picture is drawn with KLayout's Python module from the routed DEF.
 layout-picture: finish
 	python3 scripts/layout_picture.py --def $(FLOW_DIR)/final.def --out doc/layout.png > $(FLOW_DIR)/logs/layout_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/layout_picture.log; exit 1; }
+
+# The first route again with its guides, and the nets over three lines of layout E: the middle of
+# the east and of the west tag group on M6 (tag rows y 98.4 to 144.0 um), and the pin edge of way
+# 5 on M6 (x 64.1 um, y 2.2 to 86.2 um). For the run records; no target rests on it.
+ROUTE_PROBE_LINES := "east tag group:91.5:98.4:144.0" "west tag group:70.0:98.4:144.0" "way 5 pin edge:64.1:2.2:86.2"
+
+route-probe: cts
+	$(call route_stage,route_probe,flow/route_probe.tcl,$(FLOW_DIR)/12_cts.odb,$(ROUTE_REPORTS)/12_cts.guide)
+	@rm -f $(ROUTE_REPORTS)/route_probe.rpt
+	@for line in $(ROUTE_PROBE_LINES); do \
+	  label=$${line%%:*}; rest=$${line#*:}; at=$${rest%%:*}; span=$$(echo $${rest#*:} | tr : ' '); \
+	  python3 scripts/guide_crossings.py --guide $(ROUTE_REPORTS)/12_cts.guide --def $(FLOW_DIR)/12_cts.def \
+	    --layer M6 --at $$at --span $$span --label "$$label" >> $(ROUTE_REPORTS)/route_probe.rpt || exit 1; \
+	done
+	grep -E "nets cross|^  [a-z]" $(ROUTE_REPORTS)/route_probe.rpt | grep -v "cells," 
