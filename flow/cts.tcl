@@ -26,7 +26,11 @@ foreach master [list $data_macro $tag_macro] {
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none
 
-# Trunks, the nets that drive other tree buffers, get double width and spacing.
+# Trunks of the core tree, the nets that drive other tree buffers above the clock gates, get
+# double width and spacing. The trunks behind a clock gate keep the default rule. The microtag
+# array is placed by bit, so each of its 64 row gates drives a trunk of 150 um or more across the
+# array, and with the double rule the 127 gated trunks took 4.5% of the global router's demand
+# and held the microtag array and the tag groups at their capacity.
 create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
 set tree_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -34,7 +38,33 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend tree_cells $inst
   }
 }
+
+# The cell that drives the net into a tree cell's input.
+proc tree_driver {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          return [$other getInst]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# A tree cell is behind a clock gate when the walk up through tree cells ends at a gate.
+proc behind_clock_gate {inst} {
+  set seen 0
+  while {$inst ne "" && [string match clkbuf* [$inst getName]] && $seen < 64} {
+    set inst [tree_driver $inst]
+    incr seen
+  }
+  expr {$inst ne "" && [string match ICG* [[$inst getMaster] getName]]}
+}
+
 set trunk_count 0
+set gated_trunk_count 0
 foreach inst $tree_cells {
   set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
   set net [$output getNet]
@@ -46,11 +76,15 @@ foreach inst $tree_cells {
       break
     }
   }
-  if {$drives_tree} {
+  if {!$drives_tree} continue
+  if {[behind_clock_gate $inst]} {
+    incr gated_trunk_count
+  } else {
     assign_ndr -ndr clock_trunk -net [$net getName]
     incr trunk_count
   }
 }
+puts "clock trunks behind a clock gate, default rule: $gated_trunk_count"
 puts "clock trunks with the double rule: $trunk_count"
 
 # MACRO CLOCK PINS BACK ON THE TREE

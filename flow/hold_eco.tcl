@@ -154,7 +154,8 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-# Without -allow_congestion the incremental route stops the stage if it leaves any overflow.
+# An update that ends over the adjusted capacity goes on and says so in the log, where the overflow
+# check (make grt-overflow) counts it.
 global_route -end_incremental
 detailed_route -output_drc $reports/15_hold_eco_drc.rpt -verbose 1
 check_antennas
