@@ -5,8 +5,8 @@ DEF of the same database.
 A guide rectangle on a horizontal layer crosses the vertical line x = X when it spans X and lies
 within the given span of y (and the other way round for a vertical layer). Each net counts once.
 The nets are sorted into tag and data macro read outputs, data macro write data, clock nets with and
-without a non-default rule, and the rest. For each tag macro the report also gives where the
-other cells on its read outputs stand (cell origins, in x), since that decides which way those
+without a non-default rule, and the rest. For each tag and data macro the report also gives where
+the other cells on its read outputs stand (cell origins), since that decides which way those
 wires run.
 """
 import argparse
@@ -136,21 +136,27 @@ def main():
     for kind, count in kinds.items():
         print("  %-26s %d" % (kind, count))
 
-    # Where the other cells on each tag macro's read outputs stand.
-    sinks = {}
-    for net in nets.values():
-        macros = [inst for inst, pin in net["pins"]
-                  if components.get(inst, ("?",))[0] == args.tag_macro and pin.startswith("rd_out")]
-        for macro in macros:
-            sinks.setdefault(macro, []).extend(
-                components[inst][1] / unit for inst, pin in net["pins"] if inst != macro and inst in components)
-    if sinks:
-        print("cells on the tag macros' read outputs, x of their origins (um):")
+    # Where the other cells on each macro's read outputs stand.
+    for master in (args.tag_macro, args.data_macro):
+        sinks = {}
+        for net in nets.values():
+            macros = [inst for inst, pin in net["pins"]
+                      if components.get(inst, ("?",))[0] == master and pin.startswith("rd_out")]
+            for macro in macros:
+                sinks.setdefault(macro, []).extend(
+                    (components[inst][1] / unit, components[inst][2] / unit)
+                    for inst, pin in net["pins"] if inst != macro and inst in components)
+        if not sinks:
+            continue
+        print("cells on the read outputs of each %s, origins in um (10%%, median, 90%%):" % master)
         for macro in sorted(sinks):
-            xs = sorted(sinks[macro])
-            origin = components[macro][1] / unit
-            print("  %-26s at x %6.1f: %3d cells, x from %.1f (10%%) over %.1f (median) to %.1f (90%%)" % (
-                macro, origin, len(xs), xs[len(xs) // 10], statistics.median(xs), xs[9 * len(xs) // 10]))
+            xs = sorted(x for x, _ in sinks[macro])
+            ys = sorted(y for _, y in sinks[macro])
+            share = lambda v, q: v[min(len(v) - 1, int(q * len(v)))]
+            print("  %-26s at (%5.1f, %5.1f): %3d cells, x %5.1f %5.1f %5.1f, y %5.1f %5.1f %5.1f" % (
+                macro, components[macro][1] / unit, components[macro][2] / unit, len(xs),
+                share(xs, 0.1), statistics.median(xs), share(xs, 0.9),
+                share(ys, 0.1), statistics.median(ys), share(ys, 0.9)))
     return 0
 
 
