@@ -150,8 +150,10 @@ what is still pending otherwise.
      - placement run (density map, global-route overflow); routed run (hold buffer count)
      - Placement starts at 56% and ends at 61%, with global-route overflow 0 and the tightest
        global-route cell at 120%. After routing, 6,951 hold buffers, none on a macro input, and
-       63.5% utilization. The final global route's 4 tracks of overflow (layout C) are still
-       open.
+       63.5% utilization (layout C). On layout F, 3,257 hold buffers (656 on scan links), none
+       on a macro input. Its first global route ends 1 track over the adjusted capacity at the
+       pin edge of way 5, and every other global route of both revisions has none; that track
+       is still open (``runs/closure_f.rst``).
    * - C1
      - high
      - The way reserved for the fill of line B holds clean line A. A store to A hits, makes it M

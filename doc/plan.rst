@@ -638,6 +638,12 @@ and the data write register. The eight micro-DTLB entries are not gated, and syn
 gates. ``test_mode`` holds every gate open through its test enable. Every gate is also held open
 while its domain is in reset, so that the reset reaches the gated flops.
 
+The trunks of the core tree, the nets above the clock gates that drive other tree buffers, are
+routed at double width and spacing. The trunks behind a gate keep the default rule. The
+microtag array is placed by bit, so each row gate drives a trunk across the whole array, and with
+the double rule the trunks behind the gates took 4.5% of the global router's demand and held the
+array and the tag groups at their capacity (``runs/closure_f.rst``).
+
 
 Resets and tag sweep
 ====================

@@ -28,6 +28,13 @@ typical-only timing views are estimates.
 18  leaves of at most 20 um      global route  n/a      n/a   n/a          3        n/a       rejected
 19  layout E, clean sign-off     GDS           +35.8    0     +13.3        1 / 0    0         11,170 [e]
 20  ECO on layout E, sign-off    GDS           +28.0    0     +13.3        1 [m]    0         62.9%
+21  microtag flops padded [n]    global route  -3.2     -15   +3.9 [f]     2/3/2    n/a       rejected
+22  placement density 0.60       global route  +22.4    0     +3.9 [f]     3/10/0   n/a       rejected
+23  tag groups 21.6 um apart     global route  -36.0    -713  -6.1 [f]     3/1/2    n/a       rejected
+24  gated trunks, default rule   global route  +11.3    0     +3.1 [f]     1/0/0    n/a       layout F
+25  channels soft-blocked [o]    global route  -56.4    -1163 -2.0 [f]     9/8/7    n/a       rejected
+26  layout F, clean sign-off     GDS           +26.4    0     +14.1        1/0/0/0  0         11,174 [e]
+27  ECO on layout F, sign-off    GDS           +18.8    0     +13.9        0/0      0         63.0%
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -42,7 +49,11 @@ miss at two clock gates' SE pins, mended in the routed repair for run 14. Runs 1
 the whole sign-off; run 14 is layout D (utilization 62.8%). [l] Not recorded. An earlier note
 said that the ECO's incremental route stops on any overflow; run 20 shows that it reports
 overflow over the reserve (GRT-9010) and goes on. [m] The ECO's incremental route, 1 track over
-the reserve with free tracks. Overflow in runs 16 and 17 is first / final route.
+the reserve with free tracks. Overflow in runs 16 and 17 is first / final route. [n] From run 21
+on, overflow is counted at every global route by the corrected check (``closure_f.rst``): first
+route / update after repair / final route, and for run 26 the routed hold repair's update too;
+for the ECO, its two updates. Counted so, layout E (runs 17 and 19) was 1/1/0/20 and its ECO
+1/0. [o] On layout F, at 4 threads; the other runs at 8.
 
 Records
 -------
@@ -56,4 +67,7 @@ Records
 - ``eco_a.rst``: run 15, the ECO revision on layout D.
 - ``closure_e.rst``: runs 16 to 20, the scan order and first route of layout E, the new bench
   cases and the clean ``make signoff`` of both revisions.
+- ``closure_f.rst``: runs 21 to 27, the congestion map of layout E, the overflow check that
+  now counts incremental routes, the changes judged at global route, layout F and the clean
+  ``make signoff`` of both revisions on it.
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.

@@ -19,6 +19,7 @@ FLOW = [
     ("floorplan_check_fails_on_bad_input", "make check-floorplan-fault", 300),
     ("equivalence_placed", "make equiv-placed", 3600),
     ("early", "make early", 3600),
+    ("overflow_check_fails_on_bad_input", "make grt-overflow-fault", 120),
 ]
 
 
