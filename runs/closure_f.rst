@@ -222,4 +222,18 @@ the simulation check (0 differing points in 4 rounds of 4,096 states), the four-
 the patched RTL and the routed ECO netlist, and the new overflow check of its two updates.
 
 ``make signoff`` ended with exit 2 because the base's overflow check failed; every other check
-of both revisions passed.
+of both revisions passed. While it ran, two commits that changed only the route probe's report
+and the tools notes landed, and the work tree held edits of documents (``doc/``, ``runs/``,
+README). The ECO's copy of the sources, which includes ``doc/``, took those edits; no stage reads
+them.
+
+Release runs
+------------
+
+``signoff run --release`` was then run on each revision on the same build, one after the other
+(17:30 to 18:46), with the figures of ``runs/signoff.csv`` compared by ``record``::
+
+    SIGNOFF PASS bermuda_l1d: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS bermuda_l1d_eco: 31 passed; not applicable: antenna, levels, faults
+
+The README marks release 1.1, and says that it is not signed off on the global-route overflow.
