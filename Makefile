@@ -1,4 +1,7 @@
 TOP := bermuda_l1d
+# The installed flow, which holds the ASAP7 platform; the machine's environment usually sets it.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 CONFIG := signoff/$(TOP).toml
 STAGE := python3 scripts/stage.py
 
