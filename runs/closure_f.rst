@@ -237,3 +237,8 @@ Release runs
     SIGNOFF PASS bermuda_l1d_eco: 31 passed; not applicable: antenna, levels, faults
 
 The README marks release 1.1, and says that it is not signed off on the global-route overflow.
+
+The CI command passed in a clean clone of commit 7da5bc7 with an empty home folder and a bare
+environment (``ci: 8 passed, 0 failed`` in 8.6 minutes). A first try in that bare environment
+failed at synthesis, which read the flow's folder from ``FLOW_HOME`` only; the Makefile now gives
+it a default.
