@@ -51,16 +51,15 @@ The scan wire saved is about 5% of the block's wire.
 The overflow left
 -----------------
 
-The first route ends with 1 track over its reserve on M6 at one gcell (x 17.7, y 174.4 um)::
-
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+The first route ends with 1 track over its reserve on M6 at one gcell (x 17.7, y 174.4 um), and
+the router's log says that the edge over its adjusted capacity still has free tracks.
 
 The gcell lies in the microtag array of the west strip. Its 16 nets are the array's bit cells
 and read wires, four leaf nets of row clock gates and four repair buffer nets. The router held
 1 track for its last five rounds and stopped there. The final route of the same stage has none,
 and detailed routing ends with no violation. The target is zero at every global route, so the
 item stays open in ``signoff/pending``. The ECO's incremental route on layout E also ends with
-1 track over its reserve (GRT-9010) after rerouting around the patch.
+1 track over its reserve, by the router's log, after rerouting around the patch.
 
 Tests
 -----

@@ -48,7 +48,7 @@ Final route; the first, timing-driven route of the stage has 3 tracks. [k] Stopp
 miss at two clock gates' SE pins, mended in the routed repair for run 14. Runs 11 and 14 passed
 the whole sign-off; run 14 is layout D (utilization 62.8%). [l] Not recorded. An earlier note
 said that the ECO's incremental route stops on any overflow; run 20 shows that it reports
-overflow over the reserve (GRT-9010) and goes on. [m] The ECO's incremental route, 1 track over
+overflow over the reserve in its log and goes on. [m] The ECO's incremental route, 1 track over
 the reserve with free tracks. Overflow in runs 16 and 17 is first / final route. [n] From run 21
 on, overflow is counted at every global route by the corrected check (``closure_f.rst``): first
 route / update after repair / final route, and for run 26 the routed hold repair's update too;
