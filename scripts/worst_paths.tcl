@@ -11,9 +11,27 @@ read_extraction [file rootname $report].spef
 set macro_cells [get_cells -filter "ref_name =~ fakeram*"]
 set macro_inputs [get_pins -of_objects $macro_cells -filter "direction == input"]
 set macro_clocks [get_pins -of_objects $macro_cells -filter "name == clk"]
+# Flops and latches of the block itself, without the macros: their clock pins start a group, and
+# their data pins end it.
+set flop_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] ni [list $data_macro $tag_macro]} {
+    lappend flop_clocks $pin
+  }
+}
+set flop_data {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property [get_property $pin instance] ref_name] ni [list $data_macro $tag_macro]} {
+    lappend flop_data $pin
+  }
+}
+if {![llength $flop_clocks] || ![llength $flop_data]} {
+  error "no register pins found for the register-to-register group"
+}
 set groups [list \
   "U stage into the macros" [list -to $macro_inputs] \
   "M stage out of the macros" [list -from $macro_clocks] \
+  "register to register inside the block" [list -from $flop_clocks -to $flop_data] \
   "input ports" [list -from [all_inputs -no_clocks]] \
   "output ports" [list -to [all_outputs]] \
   "crossings rp_clk to clk" [list -from [get_clocks rp_clk] -to [get_clocks clk]] \
