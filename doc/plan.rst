@@ -443,10 +443,11 @@ Power grid
 Signals use M2 to M7. The grid is:
 
 * M1 and M2 rails along every row
-* M5 vertical and M6 horizontal straps over the whole core
+* M5 vertical and M6 horizontal straps over the core outside the data macros
 * M7 straps that join M6 to M8
 * M8 and M9 straps that carry the top's power, with the ``VDD`` and ``VSS`` pins on M9
-* macro grids of M5 straps over each macro, dropping to the macro's M4 supply stripes
+* macro grids of M5 straps over each macro, dropping to the macro's M4 supply stripes, and over
+  each data macro its own M6 straps at twice the core's pitch (8.64 um), joined to M7
 
 The static IR drop limit is 3% per rail, 18.9 mV at 0.63 V. The block is signed off as one
 level, so its 3% is measured from its own M9 pins, and the share above them belongs to the top.
@@ -489,6 +490,20 @@ middle. Over a data macro:
 Layout C (M7 at 5.4 um) measured 6.1 mV at sign-off, so about 4.9 mV lies in the via stacks and
 the macros' own pins, which the strap pitch does not change. M7 at 10.8 um adds about 1.2 mV to
 that over a data macro, for an expected 7.3 mV (1.2%).
+
+M6 over the data rows. Over a macro row, M1 to M4 are blocked by the macros and M8 and M9 carry
+power, so M6 is the only horizontal signal layer that crosses a row, and the read and write data
+of the macros cross the south row on it. The core's M6 straps, 0.288 um for each rail at a 4.32
+um pitch, take about a sixth of M6's tracks, and in the gcell row of a strap they leave two
+tracks, which the router's 10% reserve counts as one: the one track of global-route overflow of
+layouts E and F lay in such a row at the pin edge of way 5 (``runs/closure_f.rst``). Over the
+data macros the M6 straps are therefore laid at 8.64 um, by the data macros' own grid, and the
+core's M6 straps stop at each macro's halo. An M6 strap at twice the pitch collects twice the
+current between the same M7 feeds, so its drop doubles, from 0.8 to 1.6 mV; the macro's M5
+straps are fed every 8.64 um in place of 4.32, so theirs grows fourfold, from 0.2 to 0.8 mV. The
+expected drop over a data macro rises by about 1.4 mV, from 7.3 to 8.7 mV (1.4%), which stays
+under the 9.5 mV aim and under the tag groups' measured 11.3 mV. The aim does not move. The tag
+groups keep the core's M6 pitch, since the drop's hot spot is theirs.
 
 The tag groups draw far more per area (80 uA/um2 over a group 11 um wide), and there a 10.8 um M7
 pitch puts a whole group's current on one strap of each rail between M8 crossings. Layout D

@@ -29,7 +29,8 @@ foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
 
 # MACRO GRIDS
 # The SRAMs have their supply on M4 stripes under an M1 to M4 obstruction, so M5 straps are laid
-# over each macro and dropped onto the stripes.
+# over each macro and dropped onto the stripes. Over the data macros their own M6 straps, at twice
+# the core's pitch, join the M5 straps to the core's M7.
 foreach {grid cell strap_set} [list data_macros $data_macro $macro_straps tag_macros $tag_macro $tag_macro_straps] {
   define_pdn_grid -name $grid -macro -cells [list $cell] -voltage_domains CORE -halo $macro_grid_halo
   dict for {layer strap} $strap_set {
@@ -38,6 +39,9 @@ foreach {grid cell strap_set} [list data_macros $data_macro $macro_straps tag_ma
   }
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
+  if {[dict exists $strap_set M6]} {
+    add_pdn_connect -grid $grid -layers {M6 M7} {*}[cut_pitch M6]
+  }
 }
 
 pdngen

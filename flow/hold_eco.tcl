@@ -79,24 +79,15 @@ remove_fillers
 global_route -start_incremental
 
 # MACRO CLOCK LEAD ON EXTRACTED WIRES
-# The taps were chosen on estimated wires, and routing lengthened the flops' leaves more than the
-# macros' short branches. Each macro's buffer cell is chosen again on the extracted wires. A move
-# to another tap was tried as well, and missed its estimate by up to 58 ps once rerouted.
+# The macros' buffer cells are chosen on the global routes (flow/route.tcl), so that no clock trunk
+# is routed again here. The lead on the extracted wires is reported.
 source flow/macro_clock.tcl
-set retuned {}
 foreach inst [concat [masters_named $data_macro] [masters_named $tag_macro]] {
-  set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
   set target [expr {[driving_flop_arrival $inst slow] - $macro_lead}]
-  set before [arrival_at [$inst getName]/clk slow]
-  set line [format "macro clock %s: lead %.1f ps" [$inst getName] [expr {$target + $macro_lead - $before}]]
-  if {[trim_macro_buffer $inst $target]} {
-    lappend retuned [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
-    append line [format ", %s gives %.1f ps" [[$buffer getMaster] getName] \
-      [expr {$target + $macro_lead - [arrival_at [$inst getName]/clk slow]}]]
-  }
-  puts $line
+  puts [format "macro clock %s: lead %.1f ps" [$inst getName] \
+    [expr {$target + $macro_lead - [arrival_at [$inst getName]/clk slow]}]]
 }
-puts "macro clock nets to route again: [llength [lsort -unique $retuned]]"
+set retuned {}
 
 # SLEW
 # test_mode is 0 by case analysis, and repair takes a constant net's slew as met, while sign-off
@@ -156,7 +147,7 @@ dict for {name net} $touched {
 }
 # An update that ends over the adjusted capacity goes on and says so in the log, where the overflow
 # check (make grt-overflow) counts it.
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/15_hold_eco_congestion.rpt
 detailed_route -output_drc $reports/15_hold_eco_drc.rpt -verbose 1
 check_antennas
 

@@ -22,7 +22,7 @@ cts: place
 	$(call route_stage,12_cts,flow/cts.tcl,flow/macro_clock.tcl scripts/scan_lib.tcl scripts/scan_reorder.tcl $(FLOW_DIR)/11_placed.odb,$(FLOW_DIR)/12_cts.odb $(FLOW_DIR)/12_cts.def)
 
 grt: cts
-	$(call route_stage,13_grt,flow/route.tcl,$(FLOW_DIR)/12_cts.odb,$(FLOW_DIR)/13_grt.odb $(FLOW_DIR)/13_grt.def,ROUTE_STAGE=global)
+	$(call route_stage,13_grt,flow/route.tcl,flow/macro_clock.tcl $(FLOW_DIR)/12_cts.odb,$(FLOW_DIR)/13_grt.odb $(FLOW_DIR)/13_grt.def,ROUTE_STAGE=global)
 
 route: grt
 	$(call route_stage,14_route,flow/route.tcl,$(FLOW_DIR)/13_grt.odb,$(FLOW_DIR)/14_route.odb $(FLOW_DIR)/14_route.def,ROUTE_STAGE=detailed)

@@ -5,7 +5,9 @@ set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "globa
 set reports [expr {[info exists ::env(ROUTE_REPORTS)] ? $::env(ROUTE_REPORTS) : "build/route"}]
 file mkdir $reports
 
-set hold_margin 10
+# The margin of the routed hold repair (flow/hold_eco.tcl), so that it finds few ends to pad after
+# detailed routing: with 10 here, it padded 45 ends beside the register port's pins.
+set hold_margin 15
 
 if {$stage eq "global"} {
   open_corners 12_cts 1
@@ -26,6 +28,27 @@ if {$stage eq "global"} {
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
+
+  # MACRO CLOCK LEAD ON GLOBAL ROUTES
+  # The taps were chosen on placement estimates, and routing lengthens the flops' leaves more than
+  # the macros' short branches. Each macro's buffer cell is chosen again here, on the global routes,
+  # so that the final route below lays its clock nets whole. Chosen after detailed routing, as on
+  # layouts D to F, it rerouted the core-tree trunks that feed the buffers, whose double spacing
+  # no longer fitted beside the detailed wires, and the update overflowed at the macros' pin edges.
+  estimate_parasitics -global_routing
+  source flow/macro_clock.tcl
+  foreach inst [concat [masters_named $data_macro] [masters_named $tag_macro]] {
+    set target [expr {[driving_flop_arrival $inst slow] - $macro_lead}]
+    set before [arrival_at [$inst getName]/clk slow]
+    set line [format "macro clock %s: lead %.1f ps on global routes" [$inst getName] [expr {$target + $macro_lead - $before}]]
+    if {[trim_macro_buffer $inst $target]} {
+      set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+      append line [format ", %s gives %.1f ps" [[$buffer getMaster] getName] \
+        [expr {$target + $macro_lead - [arrival_at [$inst getName]/clk slow]}]]
+    }
+    puts $line
+  }
+  detailed_placement
 
   # The final route gives the stage's congestion table and the guides for detailed routing. A
   # timing-driven route detoured critical nets through the tag macros' pin edges and over way 0,

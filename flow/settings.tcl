@@ -62,7 +62,12 @@ set straps {
   M8 {width 1.6   spacing 1.0   pitch 10.8  offset 4.32}
   M9 {width 1.6   spacing 1.0   pitch 10.8  offset 4.32}
 }
-set macro_straps {M5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.54}}
+# Over the data macros M6, the only horizontal signal layer that crosses a macro row, has straps
+# at twice the core's pitch; the core's M6 straps stop at the macros (doc/plan.rst, Power grid).
+set macro_straps {
+  M5 {width 0.12  spacing 0.072 pitch 2.16 offset 0.54}
+  M6 {width 0.288 spacing 0.096 pitch 8.64 offset 2.16}
+}
 # The tag macros sit in the busiest part of the band. With two thin straps each they dropped
 # 3.4% at the first sign-off, so they get wider straps at half the pitch.
 set tag_macro_straps {M5 {width 0.216 spacing 0.096 pitch 1.08 offset 0.27}}
