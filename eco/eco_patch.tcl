@@ -48,6 +48,29 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
+# SETUP REPAIR IN PLACE
+# A global-route session reroutes every net of a cell that changes in it. On layout G the patch
+# stage's repair resized 28 cells of the base, and its update overflowed by 1 or 2 tracks on their
+# long nets across the microtag array. The patch stage therefore repairs its own cells alone, and a
+# miss that is left is repaired here, before the repair stage opens its session, by swapping cells
+# to the same cell of another threshold voltage, whose outline and pins are the same, so that none
+# of their wires is routed again.
+if {$stage eq "repair"} {
+  set masters_in_place {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_in_place [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -sequence vt_swap
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict get $masters_in_place [$inst getName]] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
+  }
+  puts "ECO threshold swaps in place: $swapped cells"
+  report_stage ${stage_name}_in_place
+}
+
 # STARTING POINT
 # The stage's cells and each signal net's pins, to find what it changed.
 proc signal_net {net} {
@@ -416,8 +439,22 @@ if {$stage eq "patch"} {
 # The base met timing, so every miss lies on a path that the ECO touched. Hold is repaired to
 # 10 ps, under the 15 ps of the base's own hold repair, so that base paths are not padded again.
 report_stage ${stage_name}_placed
+# In the patch stage the base's cells are held, so that its repair sizes and buffers the new cells
+# alone; the base's cells are left to the threshold swaps in place of the repair stage.
+set held {}
+if {$stage eq "patch"} {
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && $inst ni $reused && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
 repair_design
 repair_timing -setup
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 10 -hold_missed_only
 set repaired {}
 foreach inst [$block getInsts] {
@@ -483,7 +520,7 @@ dict for {net_name net} $touched {
   }
 }
 puts "ECO nets routed again: [dict size $touched]"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $reports/${stage_name}_congestion.rpt
 detailed_route -output_drc $reports/${stage_name}_drc.rpt -verbose 1
 check_antennas
 
