@@ -151,9 +151,11 @@ what is still pending otherwise.
      - Placement starts at 56% and ends at 61%, with global-route overflow 0 and the tightest
        global-route cell at 120%. After routing, 6,951 hold buffers, none on a macro input, and
        63.5% utilization (layout C). On layout F, 3,257 hold buffers (656 on scan links), none
-       on a macro input. Its first global route ends 1 track over the adjusted capacity at the
-       pin edge of way 5, and every other global route of both revisions has none; that track
-       is still open (``runs/closure_f.rst``).
+       on a macro input, and its first global route ended 1 track over the adjusted capacity at
+       the pin edge of way 5 (``runs/closure_f.rst``). On layout G, with M6 straps at twice the
+       pitch over the data macros, 3,466 hold buffers (681 on scan links), none on a macro
+       input, and no global route of either revision over the adjusted capacity
+       (``runs/closure_g.rst``).
    * - C1
      - high
      - The way reserved for the fill of line B holds clean line A. A store to A hits, makes it M

@@ -77,9 +77,11 @@ local patch of the routed base, proved equal to the patched RTL's synthesized ne
 * The new flop (``u_way_select.port1_first``, SDFHx1) is clocked from the free-tree leaf net with
   the nearest scan link whose two flops both hang on that net, and is inserted into that link.
 * Cells are legalized with every cell locked except the new ones and logic cells within three
-  rows of them, timing is repaired, the touched nets are routed again, the repair is repeated on
-  extracted wires, and fill, the final database, DEF, netlist, SPEF and GDS are written again
-  (``make eco-flow``).
+  rows of them, and timing is repaired with the base's cells held, so that the repair sizes and
+  buffers the new cells alone. The touched nets are routed again. On extracted wires, a miss that
+  is left is repaired by swapping cells to another threshold voltage before any route session
+  opens, so that none of their wires is routed again, and then as before. Fill, the final
+  database, DEF, netlist, SPEF and GDS are written again (``make eco-flow``).
 * At most 300 existing instances may move. Everything else the base revision fixed stays.
 
 Sign-off

@@ -10,8 +10,8 @@ behind the figures here are in doc/plan.rst.
 Outline, pins and routing
 =========================
 
-The outline is layout F's, the same as layouts D and E. The LEF in the views of layout F (commit
-27ba760) reads ``SIZE 161.778 BY 242.667``, the die of ``build/flow/final.def`` (1000 units per
+The outline is layout G's, the same as layouts D to F. The LEF in the views of layout G (commit
+df7fdf2) reads ``SIZE 161.778 BY 242.667``, the die of ``build/flow/final.def`` (1000 units per
 um), and the core is the span of that file's 882 rows.
 
 =========== ==============================================================
@@ -52,7 +52,8 @@ layer          width, pitch role
 M9, vertical   1.6, 10.8 um ``VDD`` and ``VSS`` pins, ``VSS`` at x = 6.48 + 10.8k um and ``VDD``
                             2.6 um east of each (14 ``VDD`` and 15 ``VSS`` in ``final.def``)
 M8, horizontal 1.6, 10.8 um the block's own, joins M9 to the straps below
-M5 to M7       ``straps``   inside the block (``flow/settings.tcl``), M7 at 10.8 um
+M5 to M7       ``straps``   inside the block (``flow/settings.tcl``), M7 at 10.8 um; M6 at 4.32
+                            um, and at 8.64 um over the data macros
 ============== ============ ======================================================================
 
 The top feeds the pins with its own M9 straps laid on the pin shapes, at the same x positions and
@@ -78,12 +79,12 @@ both        10 ns in ``shift`` scan shift, with ``scan_en`` and ``test_mode`` at
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold, with
 35 ps setup and 8 ps hold uncertainty and 5% derates (``constraints/func.sdc``). Each clock has
-its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (47.1 to 71.0 ps
-at SS and 26.7 to 51.9 ps at FF on layout F, ``make clock-report``).
+its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (45.3 to 57.9 ps
+at SS and 22.7 to 44.9 ps at FF on layout G, ``make clock-report``).
 
 The insertion delay from the clock port is in each Liberty model as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk`` and ``rp_clk``, and the top takes it from there. The
-figures below are from the views of layout F (commit 27ba760). The Liberty figures are rising, at
+figures below are from the views of layout G (commit df7fdf2). The Liberty figures are rising, at
 0 ps transition on the clock pin. The reference is the register that the view constraints count
 from, early and late with derates. The plain SDC files count their port delays from it, and the
 logs of ``make views`` print it.
@@ -91,9 +92,9 @@ logs of ``make views`` print it.
 ====== ============= ================= ================= ================ ================
 corner supply, temp. ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
 ====== ============= ================= ================= ================ ================
-SS     0.63 V, 100 C 208.6 / 320.1 ps  266.4 / 313.2 ps  46.4 / 50.3 ps   54.1 / 64.4 ps
-TT     0.70 V, 25 C  151.3 / 238.9 ps  197.2 / 234.8 ps  34.9 / 38.0 ps   39.7 / 46.9 ps
-FF     0.77 V, 0 C   118.8 / 196.5 ps  163.3 / 193.7 ps  28.3 / 31.0 ps   31.9 / 37.4 ps
+SS     0.63 V, 100 C 234.8 / 335.8 ps  280.9 / 336.5 ps  41.6 / 45.6 ps   49.5 / 59.6 ps
+TT     0.70 V, 25 C  170.3 / 254.4 ps  213.0 / 252.9 ps  31.5 / 34.5 ps   36.2 / 43.3 ps
+FF     0.77 V, 0 C   132.6 / 208.9 ps  168.7 / 195.6 ps  25.8 / 28.3 ps   29.2 / 34.5 ps
 ====== ============= ================= ================= ================ ================
 
 Port budgets
@@ -117,8 +118,8 @@ every port, in ``shift``            both              30% (3.0 ns)      30% (3.0
 =================================== ================= ================= =================
 
 The constraints in ``build/views`` turn each budget into a plain figure from the clock edge at
-the port. At SS in the views of layout F (commit 27ba760) the 530 ps load input budget reads
-843.2 ps and the 590 ps output budget 323.6 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+the port. At SS in the views of layout G (commit df7fdf2) the 530 ps load input budget reads
+866.5 ps and the 590 ps output budget 309.1 ps. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
 outputs see 10 fF in the block's timing (``driver`` and ``load_ff`` in the limits). The Liberty
 models are written without the driving cell, so their arcs take the top's real transition.
 
@@ -134,7 +135,7 @@ tester drives the reset directly.
 The block bounds each reset by one cycle of its clock into the first synchronizer stage (1176 ps
 and 5000 ps, 10 ns in ``shift``), with no hold check. The Liberty models cannot carry that
 exception and show both resets as setup and hold arcs against their clocks (``rst_n`` asks for
-259 ps of hold against ``clk`` in the SS model of the views of layout F, commit 27ba760). The
+267 ps of hold against ``clk`` in the SS model of the views of layout G, commit df7fdf2). The
 top must constrain ``rst_n`` and ``rp_rst_n`` as asynchronous, with a maximum delay and no hold
 check, and must not repair hold on them.
 
@@ -146,7 +147,7 @@ columns and chain 15 the 80 ``rp_clk`` flops of the register port. They are stit
 after global placement, and the ``clk`` chains are cut again after the clock tree so that a link
 stays on one leaf of the tree wherever it can. The macros are not in the chains. The scan flops
 (``SDFH*``) have only a QN output, so a chain with an odd number of flops inverts. The table
-gives the chains in the views of layout F (commit 27ba760), from the ``scan chain`` lines of
+gives the chains in the views of layout G (commit df7fdf2), from the ``scan chain`` lines of
 ``build/flow/logs/12_cts.log`` (chain 15 from ``10_scan_stitch.log``). Traced through the netlist
 from ``scan_in`` to ``scan_out``, the chains have the same lengths and sense. Their links hold
 buffers, and a few also pass through inverter pairs that timing repair put on a flop's output, so
@@ -180,7 +181,7 @@ The ECO revision alternates the winner after each conflict. It is built by the E
 routed base database into ``build/eco/flow``, and its views by ``make views
 VIEW_FLOW_DIR=build/eco/flow VIEW_NAME=bermuda_l1d_eco``. The ECO adds one flop in
 ``l1d_way_select`` and moves at most 300 instances. The flop joins one of chains 0 to 14, so that
-chain's length and sense must be read from the ECO netlist. On layout F it joins chain 7, which
+chain's length and sense must be read from the ECO netlist. On layout G it joins chain 7, which
 then holds 1,038 flops and does not invert.
 
 Hand-off views
@@ -209,8 +210,8 @@ register's clock pin, whose latency differs by corner. They keep the block's cro
 exceptions by internal pin name, for timing the block flat inside the top. Shift timing at the
 top needs the netlist, SPEF and shift SDC, since the Liberty models are ``func`` only.
 
-The views committed at 27ba760 are the views of layout F, written from ``build/flow/final.odb``
-on the outline above.
+The views committed at df7fdf2 are the views of layout G, written from ``build/flow/final.odb``
+on the outline above. Layout G has the pins and LEF of layout F.
 
 Estimates
 =========

@@ -641,6 +641,18 @@ register's setup, the path is about 500 ps. It has 1176 + 60 - 35 - 30 = 1171 ps
 is about 670 ps. The tag compare in the same stage (tag macro output, 36-bit compare with the
 registered page number, parity) is about 450 ps and stays shorter.
 
+Register-to-register paths
+--------------------------
+
+Some paths between the block's own registers are as long as the U and M stages. On layout F the
+worst setup path of the whole block was one of them: the increment of the parity error counter
+in ``u_regs``, from ``parity_count[0]`` to ``parity_count[30]``, whose carry runs through 22 OR
+gates in series in the synthesized netlist (+26.4 ps at func SS in the sign-off). On layout G the
+worst is the store queue's head pointer into the macro arbiter's busy and tag address registers
+(``u_store.head[1]`` to ``u_arb.busy[3]``, +51.8 ps). ``make worst-paths`` lists this group
+beside the others. The RTL is frozen, so a faster grade meets these paths first, and must shorten
+them in synthesis at its own period or by the cells' threshold voltage.
+
 Clock tree and gating
 ---------------------
 

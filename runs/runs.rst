@@ -35,6 +35,12 @@ typical-only timing views are estimates.
 25  channels soft-blocked [o]    global route  -56.4    -1163 -2.0 [f]     9/8/7    n/a       rejected
 26  layout F, clean sign-off     GDS           +26.4    0     +14.1        1/0/0/0  0         11,174 [e]
 27  ECO on layout F, sign-off    GDS           +18.8    0     +13.9        0/0      0         63.0%
+28  M6 8.64 um over data macros  GDS [g]       +32.0    0     +14.9 [p]    0/0/0/4  0 [h]     kept
+29  gather fence in the band [o] global route  -3.2     n/a   -2.0 [f]     4/4/93   n/a       rejected
+30  hold margin 15 at global rt. GDS [g]       +39.3    0     +14.0 [p]    0/0/0/5  0 [h]     kept
+31  macro clocks at global rt. GDS [g]       +39.6    0     +15.1 [p]    0/0/0/0  0 [h]     layout G
+32  layout G, clean sign-off     GDS           +51.8    0     +14.2        0/0/0/0  0         11,246 [e]
+33  ECO on layout G, sign-off    GDS           +16.5    0     +14.1        0/0      0         63.2%
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -53,7 +59,8 @@ the reserve with free tracks. Overflow in runs 16 and 17 is first / final route.
 on, overflow is counted at every global route by the corrected check (``closure_f.rst``): first
 route / update after repair / final route, and for run 26 the routed hold repair's update too;
 for the ECO, its two updates. Counted so, layout E (runs 17 and 19) was 1/1/0/20 and its ECO
-1/0. [o] On layout F, at 4 threads; the other runs at 8.
+1/0. [o] On layout F, at 4 threads; the other runs at 8. [p] The flow's extracted FF figure
+after the routed hold repair (``closure_g.rst``).
 
 Records
 -------
@@ -70,4 +77,9 @@ Records
 - ``closure_f.rst``: runs 21 to 27, the congestion map of layout E, the overflow check that
   now counts incremental routes, the changes judged at global route, layout F and the clean
   ``make signoff`` of both revisions on it.
+- ``closure_g.rst``: runs 28 to 33, the M6 straps over the data macros, the gather fence, the
+  routed hold repair's update, layout G, the ECO's repair with the base held, and the clean
+  ``make signoff`` of both revisions on layout G.
+- ``grade_900.rst``: the 900 MHz grade's measurement and the changes judged for it (runs g1 to
+  g5).
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.

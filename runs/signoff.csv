@@ -3,34 +3,34 @@ bermuda_l1d,bench_cycles,11023
 bermuda_l1d,bench_fill_rate,0.2487
 bermuda_l1d,bench_load_rate,2
 bermuda_l1d,bench_store_rate,0.5
-bermuda_l1d,cell_area_um2,11173.7
+bermuda_l1d,cell_area_um2,11245.8
 bermuda_l1d,core_area_um2,37485.6
 bermuda_l1d,die_area_um2,39258.2
 bermuda_l1d,excepted_endpoints,292
 bermuda_l1d,exceptions,28
-bermuda_l1d,hold_slack_ns,0.014102
+bermuda_l1d,hold_slack_ns,0.01415
 bermuda_l1d,max_delays_ns,16.176
 bermuda_l1d,period_ns,1.176
-bermuda_l1d,power_mw,129.675
-bermuda_l1d,setup_slack_ns,0.026446
+bermuda_l1d,power_mw,129.833
+bermuda_l1d,setup_slack_ns,0.051795
 bermuda_l1d,synth_cells,52640
 bermuda_l1d,timed_endpoints,67374
-bermuda_l1d,wire_length_um,795995
+bermuda_l1d,wire_length_um,799007
 bermuda_l1d_eco,bench_conflict_share,0.4938
 bermuda_l1d_eco,bench_cycles,10768
 bermuda_l1d_eco,bench_fill_rate,0.25
 bermuda_l1d_eco,bench_load_rate,2
 bermuda_l1d_eco,bench_store_rate,0.5
-bermuda_l1d_eco,cell_area_um2,11176.2
+bermuda_l1d_eco,cell_area_um2,11251.7
 bermuda_l1d_eco,core_area_um2,37485.6
 bermuda_l1d_eco,die_area_um2,39258.2
 bermuda_l1d_eco,excepted_endpoints,292
 bermuda_l1d_eco,exceptions,28
-bermuda_l1d_eco,hold_slack_ns,0.013925
+bermuda_l1d_eco,hold_slack_ns,0.014117
 bermuda_l1d_eco,max_delays_ns,16.176
 bermuda_l1d_eco,period_ns,1.176
-bermuda_l1d_eco,power_mw,129.782
-bermuda_l1d_eco,setup_slack_ns,0.018845
+bermuda_l1d_eco,power_mw,129.943
+bermuda_l1d_eco,setup_slack_ns,0.016549
 bermuda_l1d_eco,synth_cells,52847
 bermuda_l1d_eco,timed_endpoints,67378
-bermuda_l1d_eco,wire_length_um,796313
+bermuda_l1d_eco,wire_length_um,799619
