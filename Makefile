@@ -81,6 +81,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-g900 || status=1; \
 	exit $$status
 
 signoff-base: finish
@@ -124,7 +125,34 @@ slvt-share-final: finish
 	python3 scripts/slvt_share.py $(FINAL_DEF)
 
 scan-flush-final: finish
-	python3 scripts/scan_flush.py --def $(FINAL_DEF) --build build/checks/scan_flush_final
+	python3 scripts/scan_flush.py --def $(FINAL_DEF) --build $(CHECKS_DIR)/scan_flush_final
+
+# 900 MHZ GRADE
+# The same flow and constraints at a core period of 1111 ps, in a build folder of its own.
+# Synthesis runs again at that period, and the die and pins are the 850 MHz grade's, read from its
+# routed DEF. The grade aims the macro clocks 88 ps ahead of their driving flops, lays M6 over the
+# data macros at 17.28 um, and makes the global-route stage's threshold swaps before its route
+# session (flow/settings.tcl; runs/grade_900.rst). make g900-TARGET runs a target of the flow for
+# the grade, such as g900-place or g900-finish.
+G900_DIR    := build/g900
+G900_CONFIG := signoff/$(TOP)_900.toml
+G900_VARS   := CORE_PERIOD_PS=1111 PIN_DEF=$(FINAL_DEF) MACRO_LEAD_PS=88 DATA_M6_PITCH=17.28 GRT_SWAP_FIRST=1 \
+               SYNTH_DIR=$(G900_DIR)/synth \
+               FLOW_NETLIST=$(G900_DIR)/synth/$(TOP).v FLOW_DIR=$(G900_DIR)/flow \
+               CHECKS_DIR=$(G900_DIR)/checks RESET_XSIM_NETLIST=$(G900_DIR)/synth/$(TOP).v
+
+.PHONY: signoff-g900
+
+g900-%: finish
+	$(MAKE) $* $(G900_VARS)
+
+# The grade's views, its whole sign-off and every own check of the base, in the grade's folders.
+signoff-g900: g900-finish
+	$(MAKE) views $(G900_VARS) VIEW_FLOW_DIR=$(G900_DIR)/flow VIEW_NAME=$(TOP)_900
+	status=0; \
+	signoff run $(G900_CONFIG) -j 8 $(RECORD) --out build/signoff/$(TOP)_900 || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) $(G900_VARS) || status=1; \
+	exit $$status
 
 # LANDING
 

@@ -28,6 +28,10 @@ set die_width [expr {(2 * $m * (1 + $a) + sqrt(4 * $m * $m * (1 + $a) ** 2 - 4 *
 set die_width_units [expr {2 * round($die_width * $unit / 2)}]
 set die_height_units [expr {round($die_width_units * $a)}]
 set margin_units [expr {round($m * $unit)}]
+# A speed grade takes the 850 MHz grade's die, from the DEF whose pins it copies.
+if {$pin_def ne ""} {
+  lassign [def_die_area $pin_def] die_width_units die_height_units
+}
 set die_box [lmap v [list 0 0 $die_width_units $die_height_units] { expr {$v / double($unit)} }]
 set core_box [lmap v [list $margin_units $margin_units [expr {$die_width_units - $margin_units}] \
   [expr {$die_height_units - $margin_units}]] { expr {$v / double($unit)} }]

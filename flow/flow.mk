@@ -25,13 +25,13 @@ endef
         place-report place-picture
 
 floorplan:
-	$(call flow_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST))
+	$(call flow_stage,1_floorplan,flow/floorplan.tcl,$(FLOW_NETLIST) $(PIN_DEF))
 
 macros: floorplan
 	$(call flow_stage,2_macros,flow/macros.tcl,$(FLOW_DIR)/1_floorplan.odb)
 
 pins: macros
-	$(call flow_stage,3_pins,flow/pins.tcl,$(FLOW_DIR)/2_macros.odb)
+	$(call flow_stage,3_pins,flow/pins.tcl,$(FLOW_DIR)/2_macros.odb $(PIN_DEF))
 
 taps: pins
 	$(call flow_stage,4_taps,flow/taps.tcl,$(FLOW_DIR)/3_pins.odb)

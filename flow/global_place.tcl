@@ -2,11 +2,14 @@ source flow/settings.tcl
 source flow/load.tcl
 open_stage 8_scan_swap
 
-# A quick placement first lets the pins move to where their logic lands.
-global_placement -skip_io -density $place_density
-clear_io_pin_constraints
-constrain_pins
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_corner_keepout
+# A quick placement first lets the pins move to where their logic lands. A speed grade has the
+# 850 MHz grade's pins already (flow/pins.tcl).
+if {$pin_def eq ""} {
+  global_placement -skip_io -density $place_density
+  clear_io_pin_constraints
+  constrain_pins
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance $pin_corner_keepout
+}
 
 # Routability looks at global routes with the routing stage's layer reserves. Without them it
 # missed the horizontal overflow where the west strip beside way 0 meets the band. It aims at 90%

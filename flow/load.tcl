@@ -34,6 +34,70 @@ proc connect_supplies {} {
   global_connect
 }
 
+# The die of a DEF written by this flow, which starts at the origin, as width and height in
+# database units.
+proc def_die_area {def} {
+  set file [open $def]
+  set text [read $file 100000]
+  close $file
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] ||
+      ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> width height]} {
+    error "no die area from the origin in $def"
+  }
+  if {$units != [[ord::get_db_block] getDbUnitsPerMicron]} {
+    error "$def has $units units per um"
+  }
+  list $width $height
+}
+
+# PINS OF ANOTHER BUILD
+# Every signal pin takes the layer, shape and place that it has in a DEF written by this flow (one
+# rectangle, north orientation), so that another build keeps the outline's pins.
+proc copy_pins {def} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set text [read [set file [open $def]]]
+  close $file
+  set start [string first "\nPINS " $text]
+  set end [string first "\nEND PINS" $text]
+  if {$start < 0 || $end < 0} {
+    error "no PINS section in $def"
+  }
+  set count 0
+  foreach entry [lrange [split [string range $text $start $end] ";"] 1 end-1] {
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {^\s*- (\S+) } $entry -> name]} {
+      error "unread pin entry in $def: [string range $entry 0 80]"
+    }
+    if {[regexp -all {\+ LAYER} $entry] != 1 ||
+        ![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2] ||
+        ![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry -> status x y]} {
+      error "pin $name of $def is not one north-facing rectangle"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $def is not a port of this design"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr count
+  }
+  set signal 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal
+    }
+  }
+  if {$count != $signal} {
+    error "$def places $count pins, and the design has $signal signal ports"
+  }
+  puts "pins: $count copied from $def"
+}
+
 # Ports go to their edge by prefix; pins placed by hand stay where they are.
 proc constrain_pins {} {
   foreach {side patterns} $::pin_sides {

@@ -1,6 +1,8 @@
 # MACRO CLOCK PROCEDURES
 # Shared by the clock tree stage and the hold ECO on the routed database.
-set macro_lead 60               ;# macro clock pins ahead of the flops that drive them, in ps
+# Macro clock pins ahead of the flops that drive them, in ps. It trades the U stage into the macros
+# against the M stage out of them, and a speed grade aims it for its own period (MACRO_LEAD_PS).
+set macro_lead [expr {[info exists ::env(MACRO_LEAD_PS)] ? $::env(MACRO_LEAD_PS) : 60}]
 set macro_clock_buffer BUFx4_ASAP7_75t_L
 set wire_toll 0.2               ;# ps per um of clock wire to the macro's buffer
 set tap_reach 60                ;# um, taps beyond it only if none is nearer

@@ -22,6 +22,14 @@ if {$stage eq "global"} {
   report_stage global_route
 
   # REPAIR ON ROUTED ESTIMATES
+  # A route session reroutes every net of a cell that changes in it, also where a cell only takes
+  # another threshold voltage, with the same outline and pins. At 1111 ps the repair resized 14,214
+  # cells, 8,804 of them by threshold alone, so the 900 MHz grade makes those swaps before the
+  # session opens, which took a track or two off its routes (runs/grade_900.rst).
+  if {$grt_swap_first} {
+    repair_timing -setup -sequence vt_swap
+    report_stage global_route_swapped
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup

@@ -64,10 +64,12 @@ set straps {
 }
 # Over the data macros M6, the only horizontal signal layer that crosses a macro row, has straps
 # at twice the core's pitch; the core's M6 straps stop at the macros (doc/plan.rst, Power grid).
-set macro_straps {
+# The 900 MHz grade lays them at four times the core's pitch (DATA_M6_PITCH).
+set data_m6_pitch [expr {[info exists ::env(DATA_M6_PITCH)] ? $::env(DATA_M6_PITCH) : 8.64}]
+set macro_straps [subst {
   M5 {width 0.12  spacing 0.072 pitch 2.16 offset 0.54}
-  M6 {width 0.288 spacing 0.096 pitch 8.64 offset 2.16}
-}
+  M6 {width 0.288 spacing 0.096 pitch $data_m6_pitch offset 2.16}
+}]
 # The tag macros sit in the busiest part of the band. With two thin straps each they dropped
 # 3.4% at the first sign-off, so they get wider straps at half the pitch.
 set tag_macro_straps {M5 {width 0.216 spacing 0.096 pitch 1.08 offset 0.27}}
@@ -103,6 +105,16 @@ set async_inputs {rst_n rp_rst_n}   ;# ports that no clock times, so a flop they
 
 # PLACEMENT
 set place_density 0.64
+
+# SPEED GRADE
+# The 900 MHz grade runs this flow with CORE_PERIOD_PS = 1111, which the constraints read, with the
+# die and pins of the 850 MHz grade's routed DEF (PIN_DEF), its own macro clock lead (MACRO_LEAD_PS,
+# flow/macro_clock.tcl) and M6 pitch over the data macros (DATA_M6_PITCH, above), and with the
+# threshold swaps of the global-route stage's repair made before its route session opens
+# (GRT_SWAP_FIRST = 1, flow/route.tcl). The Makefile's g900 targets set them; unset, the flow
+# builds the 850 MHz grade.
+set pin_def [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
+set grt_swap_first [expr {[info exists ::env(GRT_SWAP_FIRST)] && $::env(GRT_SWAP_FIRST) eq "1"}]
 
 # ROUTING
 set min_routing_layer M2

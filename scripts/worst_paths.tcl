@@ -3,9 +3,17 @@ source flow/load.tcl
 source flow/corners.tcl
 set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "final"}]
 set report [expr {[info exists ::env(PATHS_REPORT)] ? $::env(PATHS_REPORT) : "$flow_dir/reports/worst_paths_$stage.rpt"}]
-open_corners $stage 1
+# Behind the tree the clocks are propagated; before it they are ideal. A stage before detailed
+# routing is timed on the placement's wire estimates (PATHS_ESTIMATE=placement), a routed one on
+# extracted wires.
+set estimate [expr {[info exists ::env(PATHS_ESTIMATE)] ? $::env(PATHS_ESTIMATE) : ""}]
+open_corners $stage [expr {![string match *_placed $stage]}]
 set_case_analysis 0 [get_ports scan_en]
-read_extraction [file rootname $report].spef
+if {$estimate eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  read_extraction [file rootname $report].spef
+}
 
 # GROUPS
 set macro_cells [get_cells -filter "ref_name =~ fakeram*"]
@@ -39,7 +47,7 @@ set groups [list \
 ]
 
 set lines {}
-lappend lines "stage $stage, func constraints, extracted wires; setup at slow, hold at fast"
+lappend lines "stage $stage, func constraints, [expr {$estimate eq {placement} ? {wires estimated from the placement} : {extracted wires}}]; setup at slow, hold at fast"
 foreach {delay corner} {max slow min fast} {
   foreach {label selection} $groups {
     lappend lines ""

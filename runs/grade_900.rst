@@ -1,0 +1,110 @@
+The 900 MHz grade: measurement and first closure
+================================================
+
+The grade ``bermuda_l1d_900`` is the base revision closed at 1.111 ns with the same RTL, macros,
+die, core and pins as the 850 MHz grade (issue of the speed grade; limits in
+``signoff/bermuda_l1d_900.limits.toml``). This record gives the worst paths by group at 1111 ps,
+the changes judged, and the state the grade is left in. Every run is the whole flow at 8 threads,
+in a scratch worktree with its own build folder, from the grade's netlist; the logs are not kept in
+the repository. Slack is the flow's figure at SS (func, 5% derates, 35 ps setup uncertainty), on
+the placement's estimates where so marked and on extracted wires after the routed hold repair
+otherwise.
+
+One flow
+--------
+
+The grade is the base flow with parameters, set by the Makefile's ``g900-*`` targets
+(``G900_VARS``) and read by the same scripts:
+
+=================== ========================================================================
+parameter           use
+=================== ========================================================================
+``CORE_PERIOD_PS``  1111; ``constraints/func.sdc`` derives the period, the crossings' bound
+                    and every core port budget from it, each budget the 850 MHz grade's in ps
+                    scaled to the period and rounded up (load 501 in and 558 out, store and L2
+                    445, TLB 397, scan 334 ps). The sign-off configuration sets it in
+                    ``[[mode]] vars``. Synthesis at 1176 ps gives the same netlist byte for byte
+                    as before the change.
+``PIN_DEF``         the 850 MHz grade's routed DEF: the floorplan takes its die, and the pin
+                    stage copies every signal pin's layer, shape and place (``copy_pins`` in
+                    ``flow/load.tcl``); the quick placement that places the base's pins is
+                    skipped.
+``MACRO_LEAD_PS``   88 in place of 60 (below).
+``DATA_M6_PITCH``   17.28 um in place of 8.64 um over the data macros (below).
+``GRT_SWAP_FIRST``  the global-route stage's threshold swaps before its route session (below).
+=================== ========================================================================
+
+The macros' power for the drop (6.36 and 0.85 mW) is in the grade's locked limits. Each grade has
+its own build folder (``build/g900``), so stage stamps do not mix.
+
+Measurement at 1111 ps
+----------------------
+
+Synthesis at 1111 ps: 53,354 cells with the 24 macros (53,330 logic cells), 15,632 registers,
+20,764 um2, met by the synthesis tool's own estimate with 12 ps to spare (53,354 and 20,704 um2
+at 1176 ps, 4 ps to spare).
+
+After placement and repair (``make worst-paths`` with ``PATHS_STAGE=11_placed
+PATHS_ESTIMATE=placement``, ideal clocks, the 850 MHz grade's die), worst setup slack by group:
+U stage into the macros +92.2 ps, M stage out of them +49.8, register to register +72.0, input
+ports +142.3. Placement repair swapped 13,072 cells to LVT (no SLVT: the flow keeps SLVT out of
+repair). After the clock tree, with the macros 60 ps ahead of their flops as at 850 MHz, the
+flow's setup was -42.9 ps before repair and +38.2 ps after.
+
+The first whole run on the right die (run g1 below) missed setup after routing by 17.3 ps on 46
+endpoints, all in the M stage: the read data of the tag macros into the macro arbiter's tag
+address and the fill buffer's request (``g_way[6].u_tag.u_high/rd_out[13]`` to
+``u_arb.tag_addr[34]``), while the U stage had +40.8 ps, register to register +7.9 ps (the
+mispredict counter's increment in ``u_regs``) and the inputs +33.1 ps. At 1176 ps on layout F the
+groups had +48.9, +42.2, +48.7 and +26.4 ps at sign-off.
+
+Changes judged
+--------------
+
+Overflow is first route / update after repair / final route of the global-route stage, then the
+routed hold repair's update, in tracks; setup is the flow's after the routed hold repair.
+
+=== ================================================= ============= ========= =========
+#   Change                                            overflow      setup, ps result
+=== ================================================= ============= ========= =========
+g1  the base's settings (lead 60), swaps first        3 / 3 / 4; 0  -17.3     rejected
+g2  macro lead 88 ps, swaps first                     4 / 4 / 2; 0  +22.2
+g4  macro lead 88 ps                                  4 / 4 / 4; 0  +28.4
+g5  macro lead 88 ps, M6 at 17.28 um over data macros 2 / 2 / 2; 0  +29.9
+g3  macro lead 88 ps, M6 at 17.28 um, swaps first     2 / 1 / 2; 0  +30.5     the grade
+=== ================================================= ============= ========= =========
+
+- Macro clock lead. The lead trades the U stage against the M stage. With U at +40.8 and M at
+  -17.3 ps in run g1, moving 29 ps from one to the other balances them, so the grade aims at 88 ps.
+  In run g2 the leads on extracted wires were 69 to 90 ps, and setup was met everywhere.
+- Threshold swaps before the session. A global-route session reroutes every net of a cell that
+  changes in it, also one that only takes another threshold voltage. At 1111 ps the stage's
+  repair resized 14,214 cells, 8,804 by threshold alone (run g4). Made before the session opens,
+  the swaps reroute nothing: the final route improved by 2 tracks at 8.64 um (g4 to g2) and the
+  update by 1 track at 17.28 um (g5 to g3).
+- M6 over the data macros. The tracks that remain over lie in the gcell column across the pin
+  edge of way 5 (x 63.84 to 64.41 um), in the gcell rows of the data macros' M6 straps (y 55.9,
+  64.4 and 73.0 um), where a strap pair leaves one to three tracks. At 17.28 um, half the strap
+  rows remain over the data macros. By ``doc/plan.rst``, Power grid, the M6 drop over a data macro
+  doubles again and the M5 straps' grows fourfold, about 4 mV more than at 8.64 um; on layout G
+  the data macros measured 5.3 mV (VDD) and 4.7 mV (VSS) at sign-off, so the grade stays within
+  the 3% limit by that estimate. The sign-off's drop of the grade decides it.
+- SLVT was not needed: every group met with LVT alone, so the grade keeps SLVT out of repair and
+  its share is 0% (own check).
+
+Runs on a wrong die, not counted
+--------------------------------
+
+The first runs of the grade sized the die from the 1111 ps netlist at the floorplan's 56%, 162.00
+x 243.01 um, while the pins were the base's: the floorplan did not yet take the 850 MHz grade's
+die. Their figures (setup +40 to +52 ps, overflow 0 to 3 tracks) are not comparable and are not
+used; the floorplan now takes the die from ``PIN_DEF``, and the grade's own checks compare it.
+
+State
+-----
+
+The grade meets setup and hold in the flow at 1.111 ns with the 850 MHz grade's die and pins.
+Its global routes end 2 / 1 / 2 tracks over the adjusted capacity, so the overflow target is not
+met; what limits it is the M6 capacity at the pin edge of way 5 in the strap rows, with the
+grade's larger netlist (53,330 logic cells against 52,640) on the same die. The grade's sign-off
+figures are in the README, from the run named there.

@@ -1,0 +1,131 @@
+include = "signoff/bermuda_l1d_900.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/g900/synth/bermuda_l1d.v"
+def = "build/g900/flow/final.def"
+gds = "build/g900/flow/final.gds"
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["tb/macros/fakeram7_64x21.sv"]
+
+# PORTS
+# Scan ports are held by case analysis in func; their budget there is the shift one.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after placement; test_mode only opens clock gates and bypasses reset synchronizers for scan"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["st_addr[0]", "st_addr[1]", "st_addr[2]", "st_addr[3]"]
+reason = "st_addr[3:0] are ignored because st_be selects the bytes of the chunk (interface specification, Stores)"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_probe_type[1]"]
+reason = "L2 sends only probe types 0 and 1, so bit 1 is never set (interface specification, L2 probe port)"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.ack_core"]
+reason = "register port four-phase handshake: the request enters clk and the acknowledge returns to rp_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_write", "u_regs.request_addr", "u_regs.request_wdata"]
+to = ["u_regs.command_write", "u_regs.command_addr", "u_regs.command_wdata"]
+reason = "request fields are held in rp_clk from before the request rises until the acknowledge falls, and clk loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.holding_rdata"]
+to = ["u_regs.rp_rdata"]
+reason = "clk loads the holding register before the acknowledge rises, and rp_clk takes it only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.stage"]
+reason = "core reset asserts asynchronously and is synchronized in clk by l1d_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rp_rst_n"]
+to = ["u_port_reset.u_sync.stage"]
+reason = "register port reset asserts asynchronously and is synchronized in rp_clk by l1d_reset_sync"
+
+# POWER
+
+[power]
+workload = "test=workload"
+
+# OUTLINE AND PINS
+# The grade is placed by the top in the 850 MHz grade's place, so it keeps that grade's die, core,
+# pins and pin order, as its routed DEF gives them.
+
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 900 MHz grade replaces the 850 MHz grade at the top without a change of the top's floorplan or wires"
+
+# HAND-OFF VIEWS
+# Written by make views from the routed database, one session a corner.
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_900.lef"
+built = "build/views/bermuda_l1d_900/bermuda_l1d_900.lef"
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_900_SS.lib"
+built = "build/views/bermuda_l1d_900/bermuda_l1d_900_SS.lib"
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_900_TT.lib"
+built = "build/views/bermuda_l1d_900/bermuda_l1d_900_TT.lib"
+
+[[rebuilt]]
+committed = "views/bermuda_l1d_900_FF.lib"
+built = "build/views/bermuda_l1d_900/bermuda_l1d_900_FF.lib"
+
+# CORE AT RTL FREEZE
+# The die's bounds are locked; the core is the die less its margin.
+
+[[goal]]
+figure = "core_area_um2"
+max = 37500
