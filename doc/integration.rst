@@ -184,6 +184,37 @@ VIEW_FLOW_DIR=build/eco/flow VIEW_NAME=bermuda_l1d_eco``. The ECO adds one flop 
 chain's length and sense must be read from the ECO netlist. On layout G it joins chain 7, which
 then holds 1,038 flops and does not invert.
 
+The 900 MHz grade
+=================
+
+``bermuda_l1d_900`` is the base revision closed at 1111 ps (900 MHz) on the same RTL and
+macros. Its die, core, pins, pin layers and pin order are those of the 850 MHz grade's routed
+DEF, and its LEF (``views/bermuda_l1d_900.lef``) equals ``views/bermuda_l1d.lef`` but for the
+name, so the top can place either grade in the same place with the same wires and supply
+straps. Its timing models are ``views/bermuda_l1d_900_{SS,TT,FF}.lib``.
+
+What differs for the top:
+
+- ``clk`` at 1111 ps. The core port budgets keep their share of the period: load 501 ps in and
+  558 ps out, store and L2 445 ps, TLB 397 ps, scan chains 0 to 14 334 ps; ``rp_clk``, the
+  register port's 2.0 ns and shift are unchanged (``doc/plan.rst``, The 900 MHz grade).
+- The clock insertion delay. From the grade's views (commit 71cdd48, rising, 0 ps transition):
+
+  ====== ================= ================= ================ ================
+  corner ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
+  ====== ================= ================= ================ ================
+  SS     197.1 / 342.1 ps  282.0 / 334.8 ps  41.3 / 45.4 ps   49.3 / 59.4 ps
+  TT     147.1 / 257.9 ps  198.0 / 234.1 ps  31.3 / 34.4 ps   36.1 / 43.2 ps
+  FF     119.1 / 212.6 ps  169.3 / 198.6 ps  25.6 / 28.2 ps   29.1 / 34.5 ps
+  ====== ================= ================= ================ ================
+
+- The macros are clocked 88 ps ahead of their driving flops, and the static drop allows for 6.36
+  and 0.85 mW a macro.
+
+``make g900-finish`` builds it in ``build/g900`` from the 850 MHz grade's ``build/flow/final.def``,
+and ``make views`` with the grade's variables (``G900_VARS`` in the Makefile) writes its views;
+``make signoff-g900`` does both and signs it off. Its state is in the README.
+
 Hand-off views
 ==============
 

@@ -653,6 +653,60 @@ worst is the store queue's head pointer into the macro arbiter's busy and tag ad
 beside the others. The RTL is frozen, so a faster grade meets these paths first, and must shorten
 them in synthesis at its own period or by the cells' threshold voltage.
 
+The 900 MHz grade
+-----------------
+
+The grade ``bermuda_l1d_900`` runs the same RTL, macros, die and pins at 1111 ps
+(``signoff/bermuda_l1d_900.limits.toml``). Each core port budget keeps its share of the period:
+``constraints/func.sdc`` scales the 850 MHz grade's budget in ps to the period and rounds it up to
+a whole ps, so that no share falls below the limits' percentages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 23 23
+
+   * - ports
+     - input delay
+     - output delay
+     - left inside for inputs
+     - left inside for outputs
+   * - ``ld*``
+     - 501 ps (45.1%)
+     - 558 ps (50.2%)
+     - 575 ps
+     - 518 ps
+   * - ``st_*``, ``l2_*``
+     - 445 ps (40.1%)
+     - 445 ps (40.1%)
+     - 631 ps
+     - 631 ps
+   * - ``tlb_*``
+     - 397 ps (35.7%)
+     - 397 ps (35.7%)
+     - 679 ps
+     - 679 ps
+   * - ``rp_*``
+     - 2.0 ns
+     - 2.0 ns
+     - 2,965 ps
+     - 2,965 ps
+   * - ``scan_in``, ``scan_out`` of chains 0 to 14
+     - 334 ps (30.1%)
+     - 334 ps (30.1%)
+     -
+     -
+
+The U stage has 1111 - 35 - 55 - 30 - 60 = 931 ps for logic and wire with the macros clocked 60 ps
+early, against the 672 ps estimated above with the derate, and the M stage 1111 + 60 - 35 - 30 =
+1106 ps against about 500. The macro clock lead trades one stage against the other. In the
+grade's first routed run (``runs/grade_900.rst``, run g1) the U stage had +40.8 ps and the M
+stage -17.3 ps, on the tag macros' read data into the macro arbiter, so the grade aims the lead at
+88 ps, which splits the difference. Its macros draw 6.36 and 0.85 mW for the drop, the 850 MHz
+figures scaled with the frequency. Its M6 straps over the data macros are at 17.28 um, four times
+the core's pitch: the M6 drop over a data macro doubles again and that of the macros' M5 straps
+grows fourfold against 8.64 um, about 4 mV more (by the formula of Power grid), which the 5.3 mV
+measured on layout G leaves well inside the 3% limit.
+
 Clock tree and gating
 ---------------------
 

@@ -72,6 +72,7 @@ g2  macro lead 88 ps, swaps first                     4 / 4 / 2; 0  +22.2
 g4  macro lead 88 ps                                  4 / 4 / 4; 0  +28.4
 g5  macro lead 88 ps, M6 at 17.28 um over data macros 2 / 2 / 2; 0  +29.9
 g3  macro lead 88 ps, M6 at 17.28 um, swaps first     2 / 1 / 2; 0  +30.5     the grade
+g6  g3, M5 straps over the data macros from 1.62 um   1 / 1 / 0; 0  +4.6      not taken
 === ================================================= ============= ========= =========
 
 - Macro clock lead. The lead trades the U stage against the M stage. With U at +40.8 and M at
@@ -89,6 +90,14 @@ g3  macro lead 88 ps, M6 at 17.28 um, swaps first     2 / 1 / 2; 0  +30.5     th
   doubles again and the M5 straps' grows fourfold, about 4 mV more than at 8.64 um; on layout G
   the data macros measured 5.3 mV (VDD) and 4.7 mV (VSS) at sign-off, so the grade stays within
   the 3% limit by that estimate. The sign-off's drop of the grade decides it.
+- M6 clear of the pin edges (run g6). Over a data macro the M6 straps end at the macro's first M5
+  straps, 0.48 um inside its pin edge, so the pin-edge gcell column loses its M6 tracks in each
+  strap row. With the macro grid's M5 straps starting 1.62 um from the macro's edge in place of
+  0.54 um, the M6 straps stop 1.56 um inside, no gcell at a pin edge overflowed any more, and the
+  one track left lay at the east edge of the east tag group (x 96.9, y 132.2 um). Setup in the flow
+  fell to +4.6 ps, against +30.5 in run g3, with the same netlist and settings otherwise; the
+  cause was not read. The same figures came at 4 and at 8 threads. Not taken, since it leaves the
+  overflow open and takes most of the setup margin; it is the next lead for the overflow.
 - SLVT was not needed: every group met with LVT alone, so the grade keeps SLVT out of repair and
   its share is 0% (own check).
 

@@ -92,8 +92,9 @@ reason = "register port reset asserts asynchronously and is synchronized in rp_c
 
 # POWER
 
+# The workload runs at the grade's period, which the bench takes as a plusarg.
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=1.111"
 
 # OUTLINE AND PINS
 # The grade is placed by the top in the 850 MHz grade's place, so it keeps that grade's die, core,
