@@ -109,11 +109,54 @@ x 243.01 um, while the pins were the base's: the floorplan did not yet take the 
 die. Their figures (setup +40 to +52 ps, overflow 0 to 3 tracks) are not comparable and are not
 used; the floorplan now takes the die from ``PIN_DEF``, and the grade's own checks compare it.
 
+Sign-off of the grade
+---------------------
+
+``make g900-finish`` built run g3 again in ``build/g900`` at commit 031ceb5, with the same figures
+(2 / 1 / 2 tracks, setup +30.5 ps in the flow). After that change the 850 MHz grade rebuilt to a
+final DEF byte for byte equal to layout G's, signed off at df7fdf2. The grade's views were written
+and committed (71cdd48); its LEF equals the 850 MHz grade's but for the name.
+
+The first ``make signoff-g900`` failed power and drop only: the workload ran ``clk`` at 1.176 ns.
+The bench takes the period as a plusarg, so the configuration's workload is now ``+test=workload
++period_ns=1.111``. ``make signoff-g900 RECORD=--record`` on commit 1204317 then gave::
+
+    SIGNOFF PASS bermuda_l1d_900: 30 passed; not applicable: antenna, levels, faults, record
+
+======================================== ======================================
+Figure                                   900 MHz grade
+======================================== ======================================
+setup, func SS                           +51.1 ps
+hold, FF / TT (both modes)               +1.8 / +12.9 ps
+shift setup at SS                        +945 ps
+static drop, worst rail (estimate)       1.70% (11.9 mV, VSS, at the tag groups)
+drop at the data macros, VDD / VSS       10.4 / 9.3 mV (1.48% / 1.32%)
+power (estimate)                         137.2 mW, 126.1 mW in the macros
+clock skew / latency at SS               64.2 / 312.8 ps
+port skew, clock slew                    26.4 ps, 38.8 ps
+cell area, utilization                   11,152 um2, 62.9%
+macro lead at SS / FF                    66.2 to 90.5 / 39.4 to 58.2 ps
+hold buffers, scan links / other         679 / 2,543
+frozen pins, pin order, outline          equal to the 850 MHz grade's
+router violations, DRC markers           0, 0
+global-route overflow                    2 / 1 / 2 tracks; hold repair's update 0
+======================================== ======================================
+
+The worst paths by group on the flow's extraction (``make worst-paths``): setup U stage +54.1 ps,
+M stage +53.2, register to register +30.5 (``u_store.g_entry[3].entry_addr[2]`` to
+``u_fill.l2_req_type[0]``), inputs +75.2; hold U stage +38.1, M stage +121.4, inputs +15.4 ps.
+The sign-off's worst hold, +1.8 ps at FF, is on store-port inputs (``st_addr[18]`` into the store
+queue), 13.6 ps below the flow's figure for the same group; the cause was not read. Every own
+check passes on the grade except the overflow check: the floorplan check, SLVT share 0%, scan
+flush of all 16 chains, macro pins (2,952), the clock report, the worst paths and the four-state
+reset on its RTL, synthesized and routed netlists.
+
 State
 -----
 
-The grade meets setup and hold in the flow at 1.111 ns with the 850 MHz grade's die and pins.
-Its global routes end 2 / 1 / 2 tracks over the adjusted capacity, so the overflow target is not
-met; what limits it is the M6 capacity at the pin edge of way 5 in the strap rows, with the
-grade's larger netlist (53,330 logic cells against 52,640) on the same die. The grade's sign-off
-figures are in the README, from the run named there.
+The grade passes the sign-off command at 1.111 ns with the 850 MHz grade's die and pins. Its
+global routes end 2 / 1 / 2 tracks over the adjusted capacity, so its overflow target is not met
+and the grade is not signed off; what limits it is the M6 capacity at the pin edge of way 5 in
+the data macros' strap rows, with the grade's larger netlist (53,330 logic cells against 52,640)
+on the same die. The next lead is run g6's, with its setup loss read and mended. One ``make
+signoff`` from a clean checkout with all three levels has not been run.

@@ -28,6 +28,7 @@ bermuda_l1d_900,exceptions,28
 bermuda_l1d_900,hold_slack_ns,0.001809
 bermuda_l1d_900,max_delays_ns,17.287
 bermuda_l1d_900,period_ns,1.111
+bermuda_l1d_900,power_mw,137.226
 bermuda_l1d_900,setup_slack_ns,0.051106
 bermuda_l1d_900,synth_cells,53330
 bermuda_l1d_900,timed_endpoints,67374
