@@ -8,8 +8,10 @@ and its overflow is the table's total. A call without a table is an incremental 
 opening of an incremental session: its overflow is the number of tracks of the router's own
 overflow line (--over-reserve, a regular expression with the edges and the tracks as its two
 groups), which the router writes whenever a route ends over the adjusted capacity, and zero
-without one. A full route whose table is missing or incomplete, a log without any call, or an
-overflow line that does not parse, fails.
+without one. The router leaves out the closing line of some short updates, so an update can join
+the call after it, and lines of the router (--route-line, a regular expression) after the last
+closing line make a call of their own: no line of a log is left out. A full route whose table is
+missing or incomplete, a log without any call, or an overflow line that does not parse, fails.
 """
 import argparse
 import re
@@ -33,25 +35,31 @@ def table(lines, head):
     return rows
 
 
-def calls(lines, route_end):
-    """(first line, last line) of each global-route call, the last being its closing line."""
+def calls(lines, route_end, route_line):
+    """(first line, end line, closed) of each global-route call: the end is its closing line, or
+    the end of the log for router lines after the last closing line."""
     found = []
     start = 0
     for number, line in enumerate(lines):
         if route_end.search(line):
-            found.append((start, number))
+            found.append((start, number, True))
             start = number + 1
+    if any(route_line.search(line) for line in lines[start:]):
+        found.append((start, len(lines), False))
     return found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--route-end", required=True, help="regular expression of the line that closes a global-route call")
+    parser.add_argument("--route-line", required=True,
+                        help="regular expression of any line that the global router writes")
     parser.add_argument("--over-reserve", required=True,
                         help="regular expression of the router's overflow line, with groups for edges and tracks")
     parser.add_argument("logs", nargs="+", help="logs of the stages that route globally")
     args = parser.parse_args()
     route_end = re.compile(args.route_end)
+    route_line = re.compile(args.route_line)
     over_reserve = re.compile(args.over_reserve)
     if over_reserve.groups != 2:
         sys.exit("grt_overflow: --over-reserve needs two groups, edges and tracks")
@@ -63,11 +71,11 @@ def main():
                 lines = f.read().splitlines()
         except OSError as error:
             sys.exit("grt_overflow: %s" % error)
-        found = calls(lines, route_end)
+        found = calls(lines, route_end, route_line)
         if not found:
             sys.exit("grt_overflow: %s holds no global-route call" % log)
         tables = 0
-        for number, (first, last) in enumerate(found, 1):
+        for number, (first, last, closed) in enumerate(found, 1):
             heads = [i for i in range(first, last) if TABLE_HEAD.search(lines[i])]
             overs = []
             for i in range(first, last):
@@ -91,7 +99,8 @@ def main():
                 print("%s call %d: full route, overflow %d, usage %.2f%%" % (log, number, total, rows["Total"][2]))
                 failed = failed or total != 0 or tracks != 0
             else:
-                print("%s call %d: incremental, overflow %d tracks on %d gcell edges" % (log, number, tracks, edges))
+                print("%s call %d: incremental%s, overflow %d tracks on %d gcell edges"
+                      % (log, number, "" if closed else " (no closing line)", tracks, edges))
                 failed = failed or tracks != 0
         print("%s: %d global-route calls, %d with a congestion table" % (log, len(found), tables))
     if failed:
