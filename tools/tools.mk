@@ -17,9 +17,9 @@ SYNTH_CMD = $(GATESYN) tools/synth.tcl $(TOP) $(SYNTH_NETLIST) $(SYNTH_STAGES) $
 .PHONY: synth
 synth:
 	mkdir -p $(SYNTH_DIR)
-	$(STAGE) --name synth --in tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) \
+	$(STAGE) --name synth --stamps $(SYNTH_DIR)/stamps --in tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) \
 	  --out $(SYNTH_NETLIST) $(SYNTH_DIR)/ref.v $(SYNTH_DIR)/ref.v.boxes -- \
-	  sh -c '$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
+	  sh -c '$(if $(CORE_PERIOD_PS),: CORE_PERIOD_PS=$(CORE_PERIOD_PS); )$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 	@grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
 
 # EQUIVALENCE
