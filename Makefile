@@ -131,12 +131,15 @@ scan-flush-final: finish
 # The same flow and constraints at a core period of 1111 ps, in a build folder of its own.
 # Synthesis runs again at that period, and the die and pins are the 850 MHz grade's, read from its
 # routed DEF. The grade aims the macro clocks 88 ps ahead of their driving flops, lays M6 over the
-# data macros at 17.28 um, and makes the global-route stage's threshold swaps before its route
-# session (flow/settings.tcl; runs/grade_900.rst). make g900-TARGET runs a target of the flow for
+# data macros at 17.28 um on the core's M6 strap rows, makes the global-route stage's threshold
+# swaps before its route session and its last routes as an update, repairs port hold against each
+# corner's reference register, and repairs a setup miss on the routed database by threshold swaps
+# (flow/settings.tcl; runs/grade_900.rst). make g900-TARGET runs a target of the flow for
 # the grade, such as g900-place or g900-finish.
 G900_DIR    := build/g900
 G900_CONFIG := signoff/$(TOP)_900.toml
-G900_VARS   := CORE_PERIOD_PS=1111 PIN_DEF=$(FINAL_DEF) MACRO_LEAD_PS=88 DATA_M6_PITCH=17.28 GRT_SWAP_FIRST=1 \
+G900_VARS   := CORE_PERIOD_PS=1111 PIN_DEF=$(FINAL_DEF) MACRO_LEAD_PS=88 DATA_M6_PITCH=17.28 DATA_M6_ALIGN=1 \
+               GRT_SWAP_FIRST=1 GRT_FINAL_UPDATE=1 HOLD_PORT_REFERENCE=1 ROUTED_SETUP_SWAP=1 \
                SYNTH_DIR=$(G900_DIR)/synth \
                FLOW_NETLIST=$(G900_DIR)/synth/$(TOP).v FLOW_DIR=$(G900_DIR)/flow \
                CHECKS_DIR=$(G900_DIR)/checks RESET_XSIM_NETLIST=$(G900_DIR)/synth/$(TOP).v

@@ -189,23 +189,26 @@ The 900 MHz grade
 
 ``bermuda_l1d_900`` is the base revision closed at 1111 ps (900 MHz) on the same RTL and
 macros. Its die, core, pins, pin layers and pin order are those of the 850 MHz grade's routed
-DEF, and its LEF (``views/bermuda_l1d_900.lef``) equals ``views/bermuda_l1d.lef`` but for the
-name, so the top can place either grade in the same place with the same wires and supply
-straps. Its timing models are ``views/bermuda_l1d_900_{SS,TT,FF}.lib``.
+DEF, and its LEF (``views/bermuda_l1d_900.lef``) equals ``views/bermuda_l1d.lef`` but for its
+first line and the SLVT implant layers (``SLVTN``, ``SLVTP``) among the obstructions, since the
+grade holds a cell of that flavour; pins, pin layers and metal obstructions are the same, so the
+top can place either grade in the same place with the same wires and supply straps. Its timing
+models are ``views/bermuda_l1d_900_{SS,TT,FF}.lib``.
 
 What differs for the top:
 
 - ``clk`` at 1111 ps. The core port budgets keep their share of the period: load 501 ps in and
   558 ps out, store and L2 445 ps, TLB 397 ps, scan chains 0 to 14 334 ps; ``rp_clk``, the
   register port's 2.0 ns and shift are unchanged (``doc/plan.rst``, The 900 MHz grade).
-- The clock insertion delay. From the grade's views (commit 71cdd48, rising, 0 ps transition):
+- The clock insertion delay. From the grade's views of run g10 (``runs/grade_900.rst``), committed
+  with it (rising, 0 ps transition):
 
   ====== ================= ================= ================ ================
   corner ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
   ====== ================= ================= ================ ================
-  SS     197.1 / 342.1 ps  282.0 / 334.8 ps  41.3 / 45.4 ps   49.3 / 59.4 ps
-  TT     147.1 / 257.9 ps  198.0 / 234.1 ps  31.3 / 34.4 ps   36.1 / 43.2 ps
-  FF     119.1 / 212.6 ps  169.3 / 198.6 ps  25.6 / 28.2 ps   29.1 / 34.5 ps
+  SS     202.5 / 345.5 ps  283.0 / 340.0 ps  41.4 / 45.8 ps   49.8 / 60.0 ps
+  TT     143.2 / 259.2 ps  208.4 / 246.8 ps  31.3 / 34.7 ps   36.5 / 43.5 ps
+  FF     108.2 / 211.3 ps  163.2 / 192.1 ps  25.5 / 28.5 ps   29.4 / 34.7 ps
   ====== ================= ================= ================ ================
 
 - The macros are clocked 88 ps ahead of their driving flops, and the static drop allows for 6.36

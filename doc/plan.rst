@@ -705,7 +705,14 @@ stage -17.3 ps, on the tag macros' read data into the macro arbiter, so the grad
 figures scaled with the frequency. Its M6 straps over the data macros are at 17.28 um, four times
 the core's pitch: the M6 drop over a data macro doubles again and that of the macros' M5 straps
 grows fourfold against 8.64 um, about 4 mV more (by the formula of Power grid), which the 5.3 mV
-measured on layout G leaves well inside the 3% limit.
+measured on layout G leaves well inside the 3% limit. They lie on the core's M6 strap rows, so
+that a macro strap narrows the same gcell row as the core's strap that ends at the macro, and not
+a second row at the macro's pin edge (``runs/grade_900.rst``, run g7).
+
+The grade may spend SLVT (at most 25% of cells, by the own check). The flow keeps it out of every
+repair but the last: a setup miss left on the extracted wires is repaired by threshold swaps
+alone, SLVT included, on the routed database, since a swap keeps each cell's outline and pins and
+so moves no wire (run g8).
 
 Clock tree and gating
 ---------------------

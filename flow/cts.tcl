@@ -171,6 +171,7 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+port_hold_reference {slow fast}
 report_stage clock_tree
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end

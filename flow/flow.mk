@@ -9,6 +9,14 @@ PLACED_DEF   := $(FLOW_DIR)/11_placed.def
 
 export FLOW_DIR FLOW_NETLIST FLOW_THREADS
 
+# The flow's parameters from the environment (a speed grade's; flow/settings.tcl). Those that are
+# set lead each stage's command, so that a stage runs again when one of them changes; unset, the
+# commands are as they were before the parameters.
+FLOW_PARAM_NAMES := CORE_PERIOD_PS PIN_DEF MACRO_LEAD_PS DATA_M6_PITCH DATA_M6_ALIGN GRT_SWAP_FIRST \
+                    HOLD_PORT_REFERENCE ROUTED_SETUP_SWAP GRT_FINAL_UPDATE
+FLOW_PARAMS      = $(strip $(foreach name,$(FLOW_PARAM_NAMES),$(if $($(name)),$(name)=$($(name)))))
+FLOW_PARAM_MARK  = $(if $(FLOW_PARAMS),: $(FLOW_PARAMS); )
+
 # STAGES
 # Each stage reads the database of the one before and writes its own database and DEF. A stage
 # runs again only when its script, the settings, the constraints or its input have changed.
@@ -18,7 +26,7 @@ define flow_stage
 	@mkdir -p $(FLOW_DIR)/logs
 	$(FLOW_STAGE) --name $(1) --in $(2) $(FLOW_COMMON) $(3) \
 	  --out $(FLOW_DIR)/$(1).odb $(FLOW_DIR)/$(1).def -- \
-	  sh -c '$(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
+	  sh -c '$(FLOW_PARAM_MARK)$(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
 .PHONY: floorplan macros pins taps grid blockages spares scan-swap global-place scan-stitch place \

@@ -69,6 +69,19 @@ read_parasitics $reports/14_route.spef
 report_eco before_hold_eco
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -format end
 
+# SETUP BY THRESHOLD SWAPS
+# With ROUTED_SETUP_SWAP = 1 (the 900 MHz grade), a setup miss left on the extracted wires is
+# repaired by threshold swaps alone, SLVT included, before the hold repair's route session opens:
+# a swap keeps the cell's outline and pins, so no wire changes, and the swapped cells count as
+# unchanged below. The own check holds the SLVT share (runs/grade_900.rst).
+if {[info exists ::env(ROUTED_SETUP_SWAP)] && $::env(ROUTED_SETUP_SWAP) eq "1"} {
+  set routed_setup_margin 5
+  unset_dont_use *_SL
+  repair_timing -setup -sequence vt_swap -setup_margin $routed_setup_margin
+  set_dont_use *_SL
+  report_eco after_setup_swap
+}
+
 # HOLD REPAIR
 set block [ord::get_db_block]
 set masters {}
@@ -82,6 +95,7 @@ global_route -start_incremental
 # The macros' buffer cells are chosen on the global routes (flow/route.tcl), so that no clock trunk
 # is routed again here. The lead on the extracted wires is reported.
 source flow/macro_clock.tcl
+port_hold_reference $corners
 foreach inst [concat [masters_named $data_macro] [masters_named $tag_macro]] {
   set target [expr {[driving_flop_arrival $inst slow] - $macro_lead}]
   puts [format "macro clock %s: lead %.1f ps" [$inst getName] \

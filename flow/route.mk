@@ -12,7 +12,7 @@ define route_stage
 	@test -n "$(PNR)" || { echo "PNR names no place-and-route tool; tools/tools.mk sets it"; exit 1; }
 	@mkdir -p $(FLOW_DIR)/logs $(ROUTE_REPORTS)
 	$(FLOW_STAGE) --name $(1) --in $(2) $(ROUTE_COMMON) $(3) --out $(4) -- \
-	  sh -c '$(5) $(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
+	  sh -c '$(FLOW_PARAM_MARK)$(5) $(PNR) -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
 .PHONY: cts grt route hold-eco finish clock-report worst-paths grt-overflow macro-pins macro-pins-fault \

@@ -19,6 +19,8 @@ if {$stage eq "global"} {
   global_route -congestion_report_file $reports/13_grt_congestion_first.rpt -critical_nets_percentage 0 \
     -allow_congestion -verbose
   estimate_parasitics -global_routing
+  source flow/macro_clock.tcl
+  port_hold_reference {slow fast}
   report_stage global_route
 
   # REPAIR ON ROUTED ESTIMATES
@@ -45,6 +47,9 @@ if {$stage eq "global"} {
   # no longer fitted beside the detailed wires, and the update overflowed at the macros' pin edges.
   estimate_parasitics -global_routing
   source flow/macro_clock.tcl
+  if {$grt_final_update} {
+    global_route -start_incremental
+  }
   foreach inst [concat [masters_named $data_macro] [masters_named $tag_macro]] {
     set target [expr {[driving_flop_arrival $inst slow] - $macro_lead}]
     set before [arrival_at [$inst getName]/clk slow]
@@ -60,9 +65,15 @@ if {$stage eq "global"} {
 
   # The final route gives the stage's congestion table and the guides for detailed routing. A
   # timing-driven route detoured critical nets through the tag macros' pin edges and over way 0,
-  # and left a few tracks of overflow there.
-  global_route -congestion_report_file $reports/13_grt_congestion.rpt -critical_nets_percentage 0 \
-    -allow_congestion -verbose
+  # and left a few tracks of overflow there. With GRT_FINAL_UPDATE = 1 (the 900 MHz grade) the
+  # routes are not laid anew: an update reroutes the nets that the buffer choice touched, as the
+  # routed hold repair does, and the routes of the update after repair stand (runs/grade_900.rst).
+  if {$grt_final_update} {
+    global_route -end_incremental -congestion_report_file $reports/13_grt_congestion.rpt
+  } else {
+    global_route -congestion_report_file $reports/13_grt_congestion.rpt -critical_nets_percentage 0 \
+      -allow_congestion -verbose
+  }
   estimate_parasitics -global_routing
   report_stage global_route_repaired
   report_check_types -max_slew -max_capacitance -max_fanout

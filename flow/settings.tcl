@@ -66,6 +66,8 @@ set straps {
 # at twice the core's pitch; the core's M6 straps stop at the macros (doc/plan.rst, Power grid).
 # The 900 MHz grade lays them at four times the core's pitch (DATA_M6_PITCH).
 set data_m6_pitch [expr {[info exists ::env(DATA_M6_PITCH)] ? $::env(DATA_M6_PITCH) : 8.64}]
+# DATA_M6_ALIGN = 1 puts them on the core's M6 strap rows (flow/grid.tcl).
+set data_m6_align [expr {[info exists ::env(DATA_M6_ALIGN)] && $::env(DATA_M6_ALIGN) eq "1"}]
 set macro_straps [subst {
   M5 {width 0.12  spacing 0.072 pitch 2.16 offset 0.54}
   M6 {width 0.288 spacing 0.096 pitch $data_m6_pitch offset 2.16}
@@ -109,12 +111,18 @@ set place_density 0.64
 # SPEED GRADE
 # The 900 MHz grade runs this flow with CORE_PERIOD_PS = 1111, which the constraints read, with the
 # die and pins of the 850 MHz grade's routed DEF (PIN_DEF), its own macro clock lead (MACRO_LEAD_PS,
-# flow/macro_clock.tcl) and M6 pitch over the data macros (DATA_M6_PITCH, above), and with the
-# threshold swaps of the global-route stage's repair made before its route session opens
-# (GRT_SWAP_FIRST = 1, flow/route.tcl). The Makefile's g900 targets set them; unset, the flow
-# builds the 850 MHz grade.
+# flow/macro_clock.tcl), M6 pitch over the data macros on the core's strap rows (DATA_M6_PITCH and
+# DATA_M6_ALIGN = 1, above), the threshold swaps of the global-route stage's repair made before its
+# route session opens (GRT_SWAP_FIRST = 1, flow/route.tcl), the stage's last routes as an update
+# of the nets that the macro clock buffers touch (GRT_FINAL_UPDATE = 1, flow/route.tcl), port hold
+# repaired against each corner's reference register (HOLD_PORT_REFERENCE = 1, flow/corners.tcl),
+# and a setup miss on the extracted wires repaired by threshold swaps (ROUTED_SETUP_SWAP = 1,
+# flow/hold_eco.tcl). The Makefile's g900 targets set them; unset, the flow builds the 850 MHz
+# grade. flow/flow.mk puts those set into each stage's command, so that a stage runs again when
+# one changes.
 set pin_def [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
 set grt_swap_first [expr {[info exists ::env(GRT_SWAP_FIRST)] && $::env(GRT_SWAP_FIRST) eq "1"}]
+set grt_final_update [expr {[info exists ::env(GRT_FINAL_UPDATE)] && $::env(GRT_FINAL_UPDATE) eq "1"}]
 
 # ROUTING
 set min_routing_layer M2

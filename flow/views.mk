@@ -28,7 +28,7 @@ define view_stage
 	@test -n "$(PNR)" || { echo "PNR names no place-and-route tool; tools/tools.mk sets it"; exit 1; }
 	@mkdir -p $(VIEW_DIR) $(VIEW_WORK)/logs
 	$(VIEW_STAGE) --name $(1) --in $(2) $(VIEW_COMMON) $(3) --out $(4) -- \
-	  sh -c '$(VIEW_ENV) $(5) $(PNR) -exit $(2) > $(VIEW_WORK)/logs/$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/logs/$(1).log; exit 1; }'
+	  sh -c '$(FLOW_PARAM_MARK)$(VIEW_ENV) $(5) $(PNR) -exit $(2) > $(VIEW_WORK)/logs/$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/logs/$(1).log; exit 1; }'
 endef
 
 # $(call view_copy,NAME,FROM,TO)
