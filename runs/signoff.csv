@@ -20,19 +20,19 @@ bermuda_l1d_900,bench_cycles,11023
 bermuda_l1d_900,bench_fill_rate,0.2487
 bermuda_l1d_900,bench_load_rate,2
 bermuda_l1d_900,bench_store_rate,0.5
-bermuda_l1d_900,cell_area_um2,11152.3
+bermuda_l1d_900,cell_area_um2,11230.1
 bermuda_l1d_900,core_area_um2,37485.6
 bermuda_l1d_900,die_area_um2,39258.2
 bermuda_l1d_900,excepted_endpoints,292
 bermuda_l1d_900,exceptions,28
-bermuda_l1d_900,hold_slack_ns,0.001809
+bermuda_l1d_900,hold_slack_ns,0.014173
 bermuda_l1d_900,max_delays_ns,17.287
 bermuda_l1d_900,period_ns,1.111
-bermuda_l1d_900,power_mw,137.226
-bermuda_l1d_900,setup_slack_ns,0.051106
+bermuda_l1d_900,power_mw,137.14
+bermuda_l1d_900,setup_slack_ns,0.020098
 bermuda_l1d_900,synth_cells,53330
 bermuda_l1d_900,timed_endpoints,67374
-bermuda_l1d_900,wire_length_um,793996
+bermuda_l1d_900,wire_length_um,797298
 bermuda_l1d_eco,bench_conflict_share,0.4938
 bermuda_l1d_eco,bench_cycles,10768
 bermuda_l1d_eco,bench_fill_rate,0.25
