@@ -16,23 +16,32 @@ One flow
 The grade is the base flow with parameters, set by the Makefile's ``g900-*`` targets
 (``G900_VARS``) and read by the same scripts:
 
-=================== ========================================================================
-parameter           use
-=================== ========================================================================
-``CORE_PERIOD_PS``  1111; ``constraints/func.sdc`` derives the period, the crossings' bound
-                    and every core port budget from it, each budget the 850 MHz grade's in ps
-                    scaled to the period and rounded up (load 501 in and 558 out, store and L2
-                    445, TLB 397, scan 334 ps). The sign-off configuration sets it in
-                    ``[[mode]] vars``. Synthesis at 1176 ps gives the same netlist byte for byte
-                    as before the change.
-``PIN_DEF``         the 850 MHz grade's routed DEF: the floorplan takes its die, and the pin
-                    stage copies every signal pin's layer, shape and place (``copy_pins`` in
-                    ``flow/load.tcl``); the quick placement that places the base's pins is
-                    skipped.
-``MACRO_LEAD_PS``   88 in place of 60 (below).
-``DATA_M6_PITCH``   17.28 um in place of 8.64 um over the data macros (below).
-``GRT_SWAP_FIRST``  the global-route stage's threshold swaps before its route session (below).
-=================== ========================================================================
+======================== ==========================================================================
+parameter                use
+======================== ==========================================================================
+``CORE_PERIOD_PS``       1111; ``constraints/func.sdc`` derives the period, the crossings' bound
+                         and every core port budget from it, each budget the 850 MHz grade's in ps
+                         scaled to the period and rounded up (load 501 in and 558 out, store and L2
+                         445, TLB 397, scan 334 ps). The sign-off configuration sets it in
+                         ``[[mode]] vars``. Synthesis at 1176 ps gives the same netlist byte for
+                         byte as before the change.
+``PIN_DEF``              the 850 MHz grade's routed DEF: the floorplan takes its die, and the pin
+                         stage copies every signal pin's layer, shape and place (``copy_pins`` in
+                         ``flow/load.tcl``); the quick placement that places the base's pins is
+                         skipped.
+``MACRO_LEAD_PS``        88 in place of 60 (below).
+``DATA_M6_PITCH``        17.28 um in place of 8.64 um over the data macros (below).
+``GRT_SWAP_FIRST``       the global-route stage's threshold swaps before its route session (below).
+``DATA_M6_ALIGN``        the data macros' M6 straps on the core's M6 strap rows (run g7).
+``HOLD_PORT_REFERENCE``  port hold repaired against each corner's reference register (run g7).
+``ROUTED_SETUP_SWAP``    a setup miss on the extracted wires repaired by threshold swaps, SLVT
+                         included, on the routed database (run g8).
+``GRT_FINAL_UPDATE``     the global-route stage's last routes as an update of the nets that the
+                         macro clock buffers touch, in place of a new full route (run g10).
+======================== ==========================================================================
+
+``flow/flow.mk`` puts each parameter that is set into every stage's command, so that a stage runs
+again when one changes (before, a change of a parameter alone left the stages as they were).
 
 The macros' power for the drop (6.36 and 0.85 mW) is in the grade's locked limits. Each grade has
 its own build folder (``build/g900``), so stage stamps do not mix.
@@ -73,7 +82,13 @@ g4  macro lead 88 ps                                  4 / 4 / 4; 0  +28.4
 g5  macro lead 88 ps, M6 at 17.28 um over data macros 2 / 2 / 2; 0  +29.9
 g3  macro lead 88 ps, M6 at 17.28 um, swaps first     2 / 1 / 2; 0  +30.5     the grade
 g6  g3, M5 straps over the data macros from 1.62 um   1 / 1 / 0; 0  +4.6      not taken
+g7  g3, M6 straps on the core's rows, port hold       0 / 0 / 1; 0  -10.3     kept
+g8  g7, threshold swaps on the routed database        0 / 0 / 1; 0  +11.6     kept
+g9  g7, round limit given to the full routes [a]      0 / 0 / 1     n/a       no change
+g10 g8, last routes as an update                      0 / 0 / 0; 0  +11.7     the grade
 === ================================================= ============= ========= =========
+
+[a] The global-route stage alone on run g7's database behind the tree.
 
 - Macro clock lead. The lead trades the U stage against the M stage. With U at +40.8 and M at
   -17.3 ps in run g1, moving 29 ps from one to the other balances them, so the grade aims at 88 ps.
@@ -98,8 +113,50 @@ g6  g3, M5 straps over the data macros from 1.62 um   1 / 1 / 0; 0  +4.6      no
   fell to +4.6 ps, against +30.5 in run g3, with the same netlist and settings otherwise; the
   cause was not read. The same figures came at 4 and at 8 threads. Not taken, since it leaves the
   overflow open and takes most of the setup margin; it is the next lead for the overflow.
-- SLVT was not needed: every group met with LVT alone, so the grade keeps SLVT out of repair and
-  its share is 0% (own check).
+- SLVT was not needed up to run g6: every group met with LVT alone.
+- M6 straps on the core's rows (run g7). The data macros' M6 strap offset counts from each
+  macro's lower edge, so the straps of the south row lay at 56.16 um and so on, 1.08 um above the
+  core's at 55.08 um, which stop at the macro. The gcell row of a macro strap pair then had one to
+  three M6 tracks at the pin edge, while the channel beside it had its full count, and the nets
+  crossing the pin edge met a second narrow row (the north row was off by 0.29 um only). Each
+  macro row now gets a grid whose offset puts the straps on the core's rows (1.08 um from the
+  south row's lower edge, 2.448 um from the north row's). The pin-edge overflow went: first route
+  0, update after repair 0. The final route, a new full route after the macro clock buffers are
+  chosen, left 1 track on M4 at the east tag group's outer pin edge (x 96.9, y 132.24 um), on the
+  read outputs of the west group's tag macros that run to the victim-tag logic east of the east
+  group, in the gap between two stacked tag macros.
+- Port hold against each corner's reference (run g7). The constraints count port delays from the
+  register whose clock arrives nearest the mean (``at_mean_arrival``), and the sign-off chooses
+  that register at each corner, while a flow session with several corners keeps one. On the
+  signed-off build of run g3, the flow's reference (``u_gather.load1_data[0]``) arrived 12.5 ps
+  after the mean at FF, and the sign-off's FF reference (``u_load1.r_line[22]``) at the mean; that
+  is most of the 13.6 ps between the flow's +15.4 ps and the sign-off's +1.8 ps on
+  ``st_addr[18]``. With ``HOLD_PORT_REFERENCE`` the flow lowers the inputs' minimum delay by the
+  worst corner's lateness of its reference and the outputs' by its earliness
+  (``port_hold_reference`` in ``flow/corners.tcl``); on run g3's build the flow then read +3.6 ps
+  on that path. Maximum delays are untouched.
+- Setup on the routed database (run g8). Run g7 missed setup by 10.3 ps on 24 endpoints after
+  the routed hold repair, in the M stage: ``g_way[7].u_tag.u_high/rd_out[8]`` to
+  ``u_fill.l2_req_type[0]``, 25 cells of tag compare, victim choice and request logic, while the
+  U stage had +54.3 ps. That macro's clock lead was 131.3 ps on the global routes, the slowest
+  buffer cell took it to 81.0 ps there, and it was 65.7 ps on the extracted wires, 22 ps short of
+  the aim. Its clock pin slew (146 ps behind ``BUFx2_ASAP7_75t_R``) does not bear on it, since the
+  macro's clock-to-output is one figure in its view. The routed hold repair stage now makes
+  threshold swaps alone, SLVT included, on a setup miss before its route session: the swaps keep
+  outline and pins, so no wire changes. Run g8 (the same routes as g7, byte for byte) swapped 4
+  cells and ended at +11.6 ps, hold +15.2 ps FF and +18.7 ps TT.
+- Round limit (run g9). The final route of run g7 ended its rounds at 14 of 50 with the one edge
+  over its adjusted capacity and free tracks left. Given the limit, the router ran the same rounds
+  to the same result, so it was not taken.
+- Last routes as an update (run g10). The update after repair already ends at 0; the full route
+  after the macro clock buffers are chosen draws every route anew and gave the one track. With
+  ``GRT_FINAL_UPDATE`` the buffer choice runs inside a route session, whose update reroutes only
+  the nets it touched, as the routed hold repair does. Every global route of the grade ended at
+  0: first route, update after repair, update after the buffer choice, and both updates of the
+  routed hold repair; detailed routing ended with 0 violations. Setup was -7.6 ps on 16 endpoints
+  before the routed swaps and +11.7 ps after 3 swaps (one cell to SLVT, 0.00% of cells); hold
+  +15.1 ps FF and +25.3 ps TT. ``signoff run --only slack,electrical`` on that build gave setup
+  +20.1 ps and hold +14.2 ps.
 
 Runs on a wrong die, not counted
 --------------------------------
@@ -109,8 +166,8 @@ x 243.01 um, while the pins were the base's: the floorplan did not yet take the 
 die. Their figures (setup +40 to +52 ps, overflow 0 to 3 tracks) are not comparable and are not
 used; the floorplan now takes the die from ``PIN_DEF``, and the grade's own checks compare it.
 
-Sign-off of the grade
----------------------
+First sign-off of the grade (run g3)
+------------------------------------
 
 ``make g900-finish`` built run g3 again in ``build/g900`` at commit 031ceb5, with the same figures
 (2 / 1 / 2 tracks, setup +30.5 ps in the flow). After that change the 850 MHz grade rebuilt to a
@@ -151,12 +208,63 @@ check passes on the grade except the overflow check: the floorplan check, SLVT s
 flush of all 16 chains, macro pins (2,952), the clock report, the worst paths and the four-state
 reset on its RTL, synthesized and routed netlists.
 
+Sign-off of the grade (run g10)
+-------------------------------
+
+One ``make signoff RECORD=--record`` on commit 623e11f, in a clean clone with an empty build
+folder at 8 threads (02:10 to 04:20 UTC), rebuilt the base, the ECO and the grade and signed off
+each; it exited 0. Synthesis at 1111 ps gave the same netlist byte for byte as before, the grade's
+final DEF equalled run g10's byte for byte, and its views equalled the committed ones. For the
+grade::
+
+    SIGNOFF PASS bermuda_l1d_900: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+(``lock`` is not applicable in the clone; ``signoff run --only lock`` passed in the project's
+folder on the same commit.) ``signoff run --release`` on the same build in the project's folder
+then gave ``SIGNOFF PASS bermuda_l1d_900: 31 passed; not applicable: antenna, levels, faults``.
+
+======================================== ======================================
+Figure                                   900 MHz grade, run g10
+======================================== ======================================
+setup, func SS                           +20.1 ps
+hold, FF / TT (both modes)               +14.2 / +22.1 ps
+shift setup at SS                        +932 ps
+static drop, worst rail (estimate)       1.70% (11.9 mV, VSS, at the tag groups)
+drop at the data macros, VDD / VSS       10.5 / 9.3 mV
+power (estimate)                         137.1 mW, 126.1 mW in the macros
+clock skew / latency at SS               62.6 / 321.3 ps
+port skew, clock slew                    25.6 ps, 35.7 ps
+cell area, utilization                   11,230 um2, 63.1%
+SLVT cells                               1 of 65,334 (0.00%)
+macro lead at SS / FF                    63.1 to 91.0 / 29.4 to 67.6 ps
+hold buffers, scan links / other         600 / 3,141
+frozen pins, pin order, outline          equal to the 850 MHz grade's
+router violations, DRC markers           0, 0
+global-route overflow                    0 at every global route
+======================================== ======================================
+
+The worst setup path at sign-off is ``g_way[7].u_tag.u_low/rd_out[12]`` to
+``u_fill.l2_req_type[0]``, and the worst hold path ``st_addr[43]`` into the store queue. The worst
+paths by group on the flow's extraction (``make worst-paths``), before (run g7) and after:
+
+=========================== ============ ============
+group                       run g7       run g10
+=========================== ============ ============
+U stage into the macros     +54.3 ps     +57.2 ps
+M stage out of the macros   -10.3 ps     +11.7 ps
+register to register        +25.2 ps     +24.3 ps
+input ports                 +31.4 ps     +29.3 ps
+=========================== ============ ============
+
+Every own check passes on the grade: the floorplan check, SLVT share, scan flush of all 16 chains,
+macro pins (2,952), the overflow check at every global route, the clock report, the worst paths
+and the four-state reset on its RTL, synthesized and routed netlists.
+
 State
 -----
 
-The grade passes the sign-off command at 1.111 ns with the 850 MHz grade's die and pins. Its
-global routes end 2 / 1 / 2 tracks over the adjusted capacity, so its overflow target is not met
-and the grade is not signed off; what limits it is the M6 capacity at the pin edge of way 5 in
-the data macros' strap rows, with the grade's larger netlist (53,330 logic cells against 52,640)
-on the same die. The next lead is run g6's, with its setup loss read and mended. One ``make
-signoff`` from a clean checkout with all three levels has not been run.
+The grade is signed off at 1.111 ns with the 850 MHz grade's die and pins, by the sign-off
+command and by every own check. Its thinnest margin is the M stage from the tag macros into the
+fill buffer's request, which the routed threshold swaps close: the clock lead of several tag
+macros ends 20 to 25 ps short of the 88 ps aim on extracted wires, since the buffer chosen on the
+global routes cannot see the extracted delay of its wire.

@@ -80,6 +80,6 @@ Records
 - ``closure_g.rst``: runs 28 to 33, the M6 straps over the data macros, the gather fence, the
   routed hold repair's update, layout G, the ECO's repair with the base held, and the clean
   ``make signoff`` of both revisions on layout G.
-- ``grade_900.rst``: the 900 MHz grade's measurement and the changes judged for it (runs g1 to
-  g5).
+- ``grade_900.rst``: the 900 MHz grade's measurement, the changes judged for it (runs g1 to
+  g10) and its sign-off.
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
