@@ -38,7 +38,7 @@ typical-only timing views are estimates.
 28  M6 8.64 um over data macros  GDS [g]       +32.0    0     +14.9 [p]    0/0/0/4  0 [h]     kept
 29  gather fence in the band [o] global route  -3.2     n/a   -2.0 [f]     4/4/93   n/a       rejected
 30  hold margin 15 at global rt. GDS [g]       +39.3    0     +14.0 [p]    0/0/0/5  0 [h]     kept
-31  macro clocks at global rt. GDS [g]       +39.6    0     +15.1 [p]    0/0/0/0  0 [h]     layout G
+31  macro clocks at global rt.   GDS [g]       +39.6    0     +15.1 [p]    0/0/0/0  0 [h]     layout G
 32  layout G, clean sign-off     GDS           +51.8    0     +14.2        0/0/0/0  0         11,246 [e]
 33  ECO on layout G, sign-off    GDS           +16.5    0     +14.1        0/0      0         63.2%
 === ============================ ============= ======== ===== ============ ======== ========= ==============
