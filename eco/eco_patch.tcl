@@ -263,8 +263,7 @@ if {$stage eq "patch"} {
   source $flow_dir/eco_edits.tcl
 
   # SPARE CLUSTER
-  # The cluster nearest the grant loads of all ways gives the inverter, the OR tree, the XOR and the
-  # reset gate.
+  # The cluster nearest the grant loads of all ways gives the inverter, the OR tree and the XOR.
   set grant_points {}
   dict for {way edit} $eco_ways {
     foreach move [dict get $edit moves] {
@@ -362,7 +361,7 @@ if {$stage eq "patch"} {
 
   take_spare INVx1 [list A $state_n Y $state]
   take_spare XOR2x1 [list A $state B $contested Y $toggle]
-  take_spare AND2x2 [list A $reset B $toggle Y $next_state]
+  add_cell AND2x2_ASAP7_75t_L eco_port1_first_reset $flop_point [list A $reset B $toggle Y $next_state]
 
   # GRANT GATES
   # Port 0's prediction of a way reaches the grant, enable and address logic as

@@ -12,6 +12,19 @@ export FLOW_DIR FLOW_NETLIST FLOW_THREADS
 # The flow's parameters from the environment (a speed grade's; flow/settings.tcl). Those that are
 # set lead each stage's command, so that a stage runs again when one of them changes; unset, the
 # commands are as they were before the parameters.
+# Both grades take the M6 straps of the data macros on the core's strap rows, the global-route
+# stage's last routes as an update, port hold against each corner's reference register and routed
+# setup swaps (flow/settings.tcl).
+DATA_M6_ALIGN       ?= 1
+GRT_FINAL_UPDATE    ?= 1
+HOLD_PORT_REFERENCE ?= 1
+ROUTED_SETUP_SWAP   ?= 1
+export DATA_M6_ALIGN GRT_FINAL_UPDATE HOLD_PORT_REFERENCE ROUTED_SETUP_SWAP
+
+# The die and pins of layout G, which the top has taken (scripts/pin_def.py wrote the file).
+PIN_DEF ?= flow/bermuda_l1d_pins.def
+export PIN_DEF
+
 FLOW_PARAM_NAMES := CORE_PERIOD_PS PIN_DEF MACRO_LEAD_PS DATA_M6_PITCH DATA_M6_ALIGN GRT_SWAP_FIRST \
                     HOLD_PORT_REFERENCE ROUTED_SETUP_SWAP GRT_FINAL_UPDATE
 FLOW_PARAMS      = $(strip $(foreach name,$(FLOW_PARAM_NAMES),$(if $($(name)),$(name)=$($(name)))))

@@ -2,8 +2,8 @@ source flow/settings.tcl
 source flow/load.tcl
 open_stage 8_scan_swap
 
-# A quick placement first lets the pins move to where their logic lands. A speed grade has the
-# 850 MHz grade's pins already (flow/pins.tcl).
+# Without a pin file, a quick placement first lets the pins move to where their logic lands. Both
+# grades have layout G's pins already (flow/pins.tcl).
 if {$pin_def eq ""} {
   global_placement -skip_io -density $place_density
   clear_io_pin_constraints

@@ -88,13 +88,18 @@ set mouth_reach 6.0             ;# and out into the central band
 set strip_mouth_reach 12.0      ;# west strips: into the band below and above the first macros
 
 # SPARES
-set spare_clusters {{0 10} {0 -10} {-28 0} {28 0}}   ;# um from the core centre
+# Groups spread over the core by the logic that a first placement puts there, one for each
+# spare_logic_per_group of cell area, each at the centre of that logic (doc/plan.rst, Spare cells).
+# The gates are LVT, because a metal-only change can't swap thresholds later.
+set spare_bin 15.0                  ;# um
+set spare_logic_per_group 80.0      ;# um2 of logic cell area
 set spare_gates {
-  NAND2x1_ASAP7_75t_R 3  NOR2x1_ASAP7_75t_R 2  INVx1_ASAP7_75t_R 2  AOI22x1_ASAP7_75t_R 1
-  OAI21x1_ASAP7_75t_R 1  AND2x2_ASAP7_75t_R 1  OR2x2_ASAP7_75t_R 1  XOR2x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_L 4  NAND2x1_ASAP7_75t_L 2  NOR2x1_ASAP7_75t_L 3  AOI21x1_ASAP7_75t_L 2
+  OAI21x1_ASAP7_75t_L 3  AOI22x1_ASAP7_75t_L 2  XOR2x1_ASAP7_75t_L 1  BUFx2_ASAP7_75t_L 2
+  BUFx4_ASAP7_75t_L 1
 }
 set spare_flop SDFHx1_ASAP7_75t_R
-set spare_flops_per_cluster 1
+set spare_flops_per_group 1
 set tie_low TIELOx1_ASAP7_75t_R
 
 # SCAN
@@ -108,18 +113,21 @@ set async_inputs {rst_n rp_rst_n}   ;# ports that no clock times, so a flop they
 # PLACEMENT
 set place_density 0.64
 
-# SPEED GRADE
-# The 900 MHz grade runs this flow with CORE_PERIOD_PS = 1111, which the constraints read, with the
-# die and pins of the 850 MHz grade's routed DEF (PIN_DEF), its own macro clock lead (MACRO_LEAD_PS,
-# flow/macro_clock.tcl), M6 pitch over the data macros on the core's strap rows (DATA_M6_PITCH and
-# DATA_M6_ALIGN = 1, above), the threshold swaps of the global-route stage's repair made before its
-# route session opens (GRT_SWAP_FIRST = 1, flow/route.tcl), the stage's last routes as an update
-# of the nets that the macro clock buffers touch (GRT_FINAL_UPDATE = 1, flow/route.tcl), port hold
-# repaired against each corner's reference register (HOLD_PORT_REFERENCE = 1, flow/corners.tcl),
-# and a setup miss on the extracted wires repaired by threshold swaps (ROUTED_SETUP_SWAP = 1,
-# flow/hold_eco.tcl). The Makefile's g900 targets set them; unset, the flow builds the 850 MHz
-# grade. flow/flow.mk puts those set into each stage's command, so that a stage runs again when
-# one changes.
+# SPEED GRADES
+# Both grades keep layout G's die and pins (PIN_DEF, flow/bermuda_l1d_pins.def for the 850 MHz grade
+# and its routed DEF for the 900 MHz one), and take four corrections that are not tied to the period:
+# M6 over the data macros on the core's strap rows (DATA_M6_ALIGN = 1, above), the global-route
+# stage's last routes as an update of the nets that the macro clock buffers touch
+# (GRT_FINAL_UPDATE = 1, flow/route.tcl), port hold repaired against each corner's reference
+# register (HOLD_PORT_REFERENCE = 1, flow/corners.tcl), and a setup miss on the extracted wires
+# repaired by threshold swaps (ROUTED_SETUP_SWAP = 1, flow/hold_eco.tcl). flow/flow.mk sets them.
+# The 900 MHz grade's own are CORE_PERIOD_PS = 1111, which the constraints read, its macro clock
+# lead (MACRO_LEAD_PS = 88, flow/macro_clock.tcl), because its M stage needs the tag macros' read
+# data earlier; M6 at 17.28 um over the data macros (DATA_M6_PITCH), for the routes that the larger
+# repair takes; and the global-route stage's threshold swaps made before its route session
+# (GRT_SWAP_FIRST = 1, flow/route.tcl), because at 1111 ps the repair swaps thousands of cells,
+# whose nets a session would route again. flow/flow.mk puts those set into each stage's command,
+# so that a stage runs again when one changes.
 set pin_def [expr {[info exists ::env(PIN_DEF)] ? $::env(PIN_DEF) : ""}]
 set grt_swap_first [expr {[info exists ::env(GRT_SWAP_FIRST)] && $::env(GRT_SWAP_FIRST) eq "1"}]
 set grt_final_update [expr {[info exists ::env(GRT_FINAL_UPDATE)] && $::env(GRT_FINAL_UPDATE) eq "1"}]

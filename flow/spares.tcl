@@ -61,39 +61,95 @@ proc connect_inputs {inst net} {
   }
 }
 
-# SPARE CLUSTERS
-# Gates and flops for a later metal change beside the way select. Their inputs are tied low, the
-# flops hang on the core clock so that the tree gives them a leaf, and only the gates are kept
-# from repair, because a dont_touch flop stops the clock tree builder.
+# LOGIC DENSITY
+# A first placement shows where the logic lands. Cell area is summed in square bins, and every cell
+# goes back to where it was, unplaced, so that the flow's own placement starts as before.
+set movable {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend movable [list $inst [$inst getPlacementStatus] {*}[$inst getLocation]]
+  }
+}
+global_placement -skip_io -density $place_density
+
+set bin [expr {round($spare_bin * $unit)}]
+set columns [expr {([$core xMax] - [$core xMin] + $bin - 1) / $bin}]
+set rows_y [expr {([$core yMax] - [$core yMin] + $bin - 1) / $bin}]
+set area {}
+foreach entry $movable {
+  set box [[lindex $entry 0] getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set key [list [expr {min($columns - 1, ($cx - [$core xMin]) / $bin)}] [expr {min($rows_y - 1, ($cy - [$core yMin]) / $bin)}]]
+  set size [expr {double([$box dx]) * [$box dy] / $unit / $unit}]
+  if {![dict exists $area $key]} {
+    dict set area $key {0.0 0.0 0.0}
+  }
+  lassign [dict get $area $key] sum sx sy
+  dict set area $key [list [expr {$sum + $size}] [expr {$sx + $size * $cx}] [expr {$sy + $size * $cy}]]
+}
+foreach entry $movable {
+  lassign $entry inst status x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+}
+
+# GROUP POINTS
+# Bins are walked row by row, turning at each end, and a group is due whenever the logic passed
+# since the last one reaches spare_logic_per_group. It goes to the centre of the bin's logic.
+set points {}
+set carried 0.0
+set logic_total 0.0
+for {set row 0} {$row < $rows_y} {incr row} {
+  for {set step 0} {$step < $columns} {incr step} {
+    set column [expr {$row % 2 ? $columns - 1 - $step : $step}]
+    if {![dict exists $area [list $column $row]]} continue
+    lassign [dict get $area [list $column $row]] sum sx sy
+    set carried [expr {$carried + $sum}]
+    set logic_total [expr {$logic_total + $sum}]
+    set due 0
+    while {$carried >= $spare_logic_per_group} {
+      set carried [expr {$carried - $spare_logic_per_group}]
+      set offset [expr {$due * round(2.0 * $unit)}]
+      lappend points [list [expr {round($sx / $sum) + $offset}] [expr {round($sy / $sum)}]]
+      incr due
+    }
+  }
+}
+puts [format "spare groups: %d for %.0f um2 of logic in %d bins of %.0f um" \
+  [llength $points] $logic_total [dict size $area] $spare_bin]
+
+# SPARE GROUPS
+# Their inputs are tied low, the flops hang on the core clock so that the tree gives them a leaf,
+# and only the gates are kept from repair, because a dont_touch flop stops the clock tree builder.
 set clock_net [[$block findBTerm clk] getNet]
-set cluster 0
-foreach offset $spare_clusters {
-  set x [expr {$centre_x + round([lindex $offset 0] * $unit)}]
-  set y [expr {$centre_y + round([lindex $offset 1] * $unit)}]
-  set tie [odb::dbInst_create $block [$db findMaster $tie_low] spare_${cluster}_tie]
-  set tie_net [odb::dbNet_create $block spare_${cluster}_low]
+set group 0
+foreach point $points {
+  lassign $point x y
+  set tie [odb::dbInst_create $block [$db findMaster $tie_low] spare_${group}_tie]
+  set tie_net [odb::dbNet_create $block spare_${group}_low]
   [$tie findITerm L] connect $tie_net
   place_spare $tie $x $y
   set kept [list $tie]
   set index 0
   foreach {master count} $spare_gates {
     for {set i 0} {$i < $count} {incr i} {
-      set gate [odb::dbInst_create $block [$db findMaster $master] spare_${cluster}_gate$index]
+      set gate [odb::dbInst_create $block [$db findMaster $master] spare_${group}_gate$index]
       connect_inputs $gate $tie_net
       place_spare $gate $x $y
       lappend kept $gate
       incr index
     }
   }
-  for {set i 0} {$i < $spare_flops_per_cluster} {incr i} {
-    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] spare_${cluster}_flop$i]
+  for {set i 0} {$i < $spare_flops_per_group} {incr i} {
+    set flop [odb::dbInst_create $block [$db findMaster $spare_flop] spare_${group}_flop$i]
     connect_inputs $flop $tie_net
     [$flop findITerm CLK] connect $clock_net
     place_spare $flop $x $y
   }
   set_dont_touch [get_cells [lmap inst $kept { $inst getName }]]
   set_dont_touch [get_nets [$tie_net getName]]
-  incr cluster
+  incr group
 }
 
 connect_supplies
