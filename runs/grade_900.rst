@@ -2,13 +2,12 @@ The 900 MHz grade: measurement and first closure
 ================================================
 
 The grade ``bermuda_l1d_900`` is the base revision closed at 1.111 ns with the same RTL, macros,
-die, core and pins as the 850 MHz grade (issue of the speed grade; limits in
-``signoff/bermuda_l1d_900.limits.toml``). This record gives the worst paths by group at 1111 ps,
-the changes judged, and the state the grade is left in. Every run is the whole flow at 8 threads,
-in a scratch worktree with its own build folder, from the grade's netlist; the logs are not kept in
-the repository. Slack is the flow's figure at SS (func, 5% derates, 35 ps setup uncertainty), on
-the placement's estimates where so marked and on extracted wires after the routed hold repair
-otherwise.
+die, core and pins as the 850 MHz grade. Its limits are in ``signoff/bermuda_l1d_900.limits.toml``.
+This record gives the worst paths by group at 1111 ps, the changes judged, and the state the grade
+is left in. Every run is the whole flow at 8 threads, in a scratch worktree with its own build
+folder, from the grade's netlist; the logs are not kept in the repository. Slack is the flow's
+figure at SS (func, 5% derates, 35 ps setup uncertainty), on the placement's estimates where so
+marked and on extracted wires after the routed hold repair otherwise.
 
 One flow
 --------

@@ -6,7 +6,12 @@ set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$f
 open_corners $stage 1
 
 # PARASITICS
-if {$stage in {final 14_route}} {
+# CLOCK_SPEF names a SPEF already extracted from the same database, read in place of a new extraction.
+if {[info exists ::env(CLOCK_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CLOCK_SPEF)
+  }
+} elseif {$stage in {final 14_route}} {
   read_extraction [file rootname $report].spef
 } elseif {$stage eq "13_grt"} {
   global_route -allow_congestion
@@ -16,14 +21,14 @@ if {$stage in {final 14_route}} {
   estimate_parasitics -placement
 }
 
-proc arrival_at {pin clock corner} {
+proc arrival_at {pin clock corner {side mean}} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
     return ""
   }
-  expr {($early + $late) / 2}
+  dict get [list early $early late $late mean [expr {($early + $late) / 2}]] $side
 }
 
 proc summary {values} {
@@ -140,9 +145,15 @@ foreach corner {slow fast} {
 
 # HOLD BUFFERS BY CAUSE
 # A hold buffer serves a scan link when the chain of hold buffers it starts ends on an SI pin.
+# Spare cells are never counted, whatever their names.
 set scan_link 0
-set functional 0
+set functional {}
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {![string match hold* [$inst getName]]} continue
   set current $inst
   set cause functional
@@ -165,13 +176,163 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$cause eq "scan"} {
     incr scan_link
   } else {
-    incr functional
+    lappend functional $inst
   }
 }
-lappend lines "hold buffers [expr {$scan_link + $functional}]: $scan_link on scan links, $functional on functional paths"
+lappend lines "hold buffers [expr {$scan_link + [llength $functional]}]: $scan_link on scan links,\
+[llength $functional] on functional paths; $spares spare cells not counted"
+
+# HOLD BUFFERS ON FUNCTIONAL PATHS
+# Each buffer takes the group of worst_paths.tcl and the clock skew of the worst fast-corner hold
+# path through its output pin. The arrivals are already propagated, so one query costs about 2 ms
+# and no cone is walked. A buffer that no timed path crosses, or whose path fits no group or has
+# no clock arrival at either end, is counted as unclassified and fails the report.
+set macro_names {}
+foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
+  dict set macro_names [get_full_name $cell] 1
+}
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [get_full_name [$pin instance]] [get_full_name $pin]
+}
+
+# Port delays count from a reference register of each clock (constraints/func.sdc).
+set reference_pin {}
+foreach {clock setting} [list clk $::core rp_clk $::register_port] {
+  set at [lsearch -exact $setting -reference_pin]
+  if {$at >= 0} {
+    dict set reference_pin $clock [get_full_name [lindex $setting $at+1]]
+  }
+}
+
+set fast_arrival {}
+proc fast_arrival_at {pin clock side} {
+  if {![dict exists $::fast_arrival $pin $clock $side]} {
+    dict set ::fast_arrival $pin $clock $side [arrival_at $pin $clock fast $side]
+  }
+  dict get $::fast_arrival $pin $clock $side
+}
+
+set hold_groups {"U stage into the macros" "M stage out of the macros" "input ports" "output ports" \
+  "register to register" "crossings" unclassified}
+set skew_bins {"< 0" "0-20" "20-40" "40-60" "> 60" unclassified}
+set hold_count {}
+set hold_skew {}
+set hold_midway {}
+set hold_ends {}
+set port_count {}
+set unclassified {}
+foreach inst $functional {
+  set name [$inst getName]
+  set group unclassified
+  set bin unclassified
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set path [lindex [find_timing_paths -path_delay min -corner fast -through $output -sort_by_slack -group_path_count 1 \
+    -endpoint_path_count 1] 0]
+  if {$path ne "" && ![catch {
+    list [get_name [get_property $path startpoint_clock]] [get_name [get_property $path endpoint_clock]]
+  } clocks]} {
+    lassign $clocks start_clock end_clock
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set start_port [get_property $start is_port]
+    set end_port [get_property $end is_port]
+    set start_cell [expr {$start_port ? "" : [get_full_name [$start instance]]}]
+    set end_cell [expr {$end_port ? "" : [get_full_name [$end instance]]}]
+    if {!$end_port && [dict exists $macro_names $end_cell]} {
+      set group "U stage into the macros"
+    } elseif {!$start_port && [dict exists $macro_names $start_cell]} {
+      set group "M stage out of the macros"
+    } elseif {$start_port} {
+      set group "input ports"
+    } elseif {$end_port} {
+      set group "output ports"
+    } elseif {$start_clock ne $end_clock} {
+      set group "crossings"
+    } elseif {[dict exists $clock_pin_of $start_cell] && [dict exists $clock_pin_of $end_cell]} {
+      set group "register to register"
+    }
+
+    # Skew is taken as the hold check takes it: the late capture arrival less the early launch
+    # arrival and the reconvergence credit. The midway skew leaves out the derates' spread.
+    set launch_pin ""
+    set capture_pin ""
+    if {$start_port && [dict exists $reference_pin $start_clock]} {
+      set launch_pin [dict get $reference_pin $start_clock]
+    } elseif {[dict exists $clock_pin_of $start_cell]} {
+      set launch_pin [dict get $clock_pin_of $start_cell]
+    }
+    if {$end_port && [dict exists $reference_pin $end_clock]} {
+      set capture_pin [dict get $reference_pin $end_clock]
+    } elseif {!$end_port} {
+      set capture_pin [get_full_name [get_property $path endpoint_clock_pin]]
+    }
+    set launch ""
+    set capture ""
+    if {$launch_pin ne "" && $capture_pin ne ""} {
+      set launch [fast_arrival_at $launch_pin $start_clock early]
+      set capture [fast_arrival_at $capture_pin $end_clock late]
+      set launch_mean [fast_arrival_at $launch_pin $start_clock mean]
+      set capture_mean [fast_arrival_at $capture_pin $end_clock mean]
+    }
+    if {$group ne "unclassified" && $launch ne "" && $capture ne ""} {
+      set skew [expr {$capture + [$path check_crpr] * 1e12 - $launch}]
+      set bin [lindex $skew_bins [expr {$skew < 0 ? 0 : min(4, int($skew / 20.0) + 1)}]]
+      dict lappend hold_skew $group $skew
+      dict lappend hold_midway $group [expr {$capture_mean - $launch_mean}]
+      dict set hold_ends $group [get_full_name $end] 1
+      if {$group in {"input ports" "output ports"}} {
+        set port [get_full_name [expr {$start_port ? $start : $end}]]
+        dict incr port_count [lindex [split $port _] 0]
+      }
+    } else {
+      set group unclassified
+      set bin unclassified
+    }
+  }
+  if {$group eq "unclassified"} {
+    lappend unclassified $name
+  }
+  dict incr hold_count "$group,$bin"
+  dict incr hold_count "$group,all"
+  dict incr hold_count "all,$bin"
+}
+
+lappend lines "functional hold buffers by group and by the clock skew of their worst hold path at fast\
+(late capture less early launch and reconvergence credit, ps; mean of it and of the midway skew)"
+lappend lines [format "  %-27s %6s %6s %6s %6s %6s %6s %6s %6s %6s %7s" group {*}$skew_bins total paths mean midway]
+foreach group [concat $hold_groups all] {
+  set row {}
+  foreach bin [concat $skew_bins all] {
+    lappend row [expr {[dict exists $hold_count "$group,$bin"] ? [dict get $hold_count "$group,$bin"] : 0}]
+  }
+  if {$group eq "all"} {
+    lset row end [llength $functional]
+    set ends [tcl::mathop::+ {*}[lmap {key value} $hold_ends { dict size $value }]]
+    set skews [concat {*}[dict values $hold_skew]]
+    set midways [concat {*}[dict values $hold_midway]]
+  } else {
+    set ends [expr {[dict exists $hold_ends $group] ? [dict size [dict get $hold_ends $group]] : 0}]
+    set skews [expr {[dict exists $hold_skew $group] ? [dict get $hold_skew $group] : {}}]
+    set midways [expr {[dict exists $hold_midway $group] ? [dict get $hold_midway $group] : {}}]
+  }
+  set means [lmap values [list $skews $midways] {
+    expr {[llength $values] ? [format %.1f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]] : "-"}
+  }]
+  lappend lines [format "  %-27s %6d %6d %6d %6d %6d %6d %6d %6d %6s %7s" $group {*}$row $ends {*}$means]
+}
+lappend lines "functional hold buffers on port paths by port prefix:\
+[join [lmap {prefix count} [lsort -stride 2 -index 0 $port_count] { string cat $prefix " " $count }] {, }]"
+foreach name [lrange $unclassified 0 19] {
+  lappend lines "unclassified hold buffer $name"
+}
 
 file mkdir [file dirname $report]
 set file [open $report w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
+
+if {[llength $unclassified]} {
+  error "[llength $unclassified] hold buffers on functional paths fit no group or have no clock arrival"
+}
