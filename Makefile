@@ -17,6 +17,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/views.mk
 include eco/eco.mk
+include eco/metal.mk
 
 floorplan: synth
 
@@ -82,6 +83,7 @@ signoff:
 	$(MAKE) signoff-base || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-g900 || status=1; \
+	$(MAKE) signoff-eco-metal || status=1; \
 	exit $$status
 
 signoff-base: finish
@@ -114,6 +116,19 @@ eco-scan-flush: eco-flow
 eco-macro-pins: eco-flow
 	python3 scripts/macro_pins.py --def $(ECO_FINAL_DEF)
 
+# A routed database with one hold buffer that drives nothing: the clock report must stop on it.
+CLOCK_FAULT_DIR := $(CHECKS_DIR)/clock_report_fault
+
+.PHONY: clock-report-fault
+
+clock-report-fault: finish
+	@mkdir -p $(CLOCK_FAULT_DIR)
+	STUB_INPUT=$(FLOW_DIR)/final.odb STUB_OUTPUT=$(CLOCK_FAULT_DIR)/final.odb \
+	  $(PNR) -exit tests/cases/hold_buffer_stub.tcl > $(CLOCK_FAULT_DIR)/stub.log 2>&1
+	! FLOW_DIR=$(CLOCK_FAULT_DIR) CLOCK_REPORT=$(CLOCK_FAULT_DIR)/clock_final.rpt CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	  $(PNR) -exit scripts/clock_report.tcl > $(CLOCK_FAULT_DIR)/clock_report.log 2>&1
+	grep -q "^unclassified hold buffer hold_stub$$" $(CLOCK_FAULT_DIR)/clock_final.rpt
+
 # The four-state reset simulation on the routed netlist, with scan, tree and hold cells.
 reset-xsim-final: finish
 	$(RESET_XSIM) --name final --netlist $(FINAL_DEF:.def=.v)
@@ -131,16 +146,14 @@ scan-flush-final: finish
 # The same flow and constraints at a core period of 1111 ps, in a build folder of its own.
 # Synthesis runs again at that period, and the die and pins are the 850 MHz grade's, read from its
 # routed DEF. The grade aims the macro clocks 88 ps ahead of their driving flops, lays M6 over the
-# data macros at 17.28 um on the core's M6 strap rows, makes the global-route stage's threshold
-# swaps before its route session and its last routes as an update, repairs port hold against each
-# corner's reference register, and repairs a setup miss on the routed database by threshold swaps
-# (flow/settings.tcl; runs/grade_900.rst). make g900-TARGET runs a target of the flow for
-# the grade, such as g900-place or g900-finish.
+# data macros at 17.28 um and makes the global-route stage's threshold swaps before its route
+# session; the corrections that both grades take are set in flow/flow.mk (flow/settings.tcl;
+# runs/grade_900.rst). make g900-TARGET runs a target of the flow for the grade, such as g900-place
+# or g900-finish.
 G900_DIR    := build/g900
 G900_CONFIG := signoff/$(TOP)_900.toml
-G900_VARS   := CORE_PERIOD_PS=1111 PIN_DEF=$(FINAL_DEF) MACRO_LEAD_PS=88 DATA_M6_PITCH=17.28 DATA_M6_ALIGN=1 \
-               GRT_SWAP_FIRST=1 GRT_FINAL_UPDATE=1 HOLD_PORT_REFERENCE=1 ROUTED_SETUP_SWAP=1 \
-               SYNTH_DIR=$(G900_DIR)/synth \
+G900_VARS   := CORE_PERIOD_PS=1111 PIN_DEF=$(FINAL_DEF) MACRO_LEAD_PS=88 DATA_M6_PITCH=17.28 \
+               GRT_SWAP_FIRST=1 SYNTH_DIR=$(G900_DIR)/synth \
                FLOW_NETLIST=$(G900_DIR)/synth/$(TOP).v FLOW_DIR=$(G900_DIR)/flow \
                CHECKS_DIR=$(G900_DIR)/checks RESET_XSIM_NETLIST=$(G900_DIR)/synth/$(TOP).v
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 source flow/corners.tcl
-open_corners 17_eco_repair 1
+open_corners [expr {[info exists ::env(ECO_LAST_STAGE)] ? $::env(ECO_LAST_STAGE) : "17_eco_repair"}] 1
 check_port_buffers
 
 # FINAL VIEWS

@@ -426,7 +426,9 @@ def find_edits(netlist_path, platform, out_path):
                     if through in hit0 and through not in unchanged:
                         unchanged.append(through)
         positive0 = [net for net in unchanged if hit0[net] == "+"]
+        negative0 = [net for net in unchanged if hit0[net] == "-"]
         positive1 = [net for net, polarity in hit1.items() if polarity == "+"]
+        negative1 = sorted(net for net, polarity in hit1.items() if polarity == "-")
         if hit1[roots1[0]] == "+":
             positive1 = [roots1[0]]
         busy_flop = netlist.insts[f"u_arb.busy[{way}]$_DFF_P_"][1]["QN"]
@@ -437,6 +439,8 @@ def find_edits(netlist_path, platform, out_path):
         lines.append(f"  {way} {{")
         lines.append(f"    hit0 {root} polarity {hit0[root]} hit1 {positive1[0]} busy_n {busy_flop}")
         lines.append(f"    hit0_true {{{' '.join(positive0)}}}")
+        lines.append(f"    hit0_false {{{' '.join(negative0)}}}")
+        lines.append(f"    hit1_false {{{' '.join(negative1)}}}")
         lines.append("    moves {" + " ".join(f"{{{inst} {pin} {pol}}}" for inst, pin, pol in moves) + "}")
         lines.append("    kept {" + " ".join(f"{{{inst} {pin} {pol}}}" for inst, pin, pol in kept) + "}")
         lines.append("  }")
@@ -452,17 +456,25 @@ def find_edits(netlist_path, platform, out_path):
     reset_nets = [net for net in signatures(values).get(core_reset.tobytes(), []) if net in netlist.driver]
     if not reset_nets:
         raise SystemExit("no net carries the core reset")
+    asserted = [net for net in signatures(values).get((~core_reset).tobytes(), []) if net in netlist.driver]
     lines.append(f"set eco_reset_nets {{{' '.join(sorted(reset_nets))}}}")
-    print(f"core reset: {len(reset_nets)} nets")
+    lines.append(f"set eco_reset_asserted_nets {{{' '.join(sorted(asserted))}}}")
+    print(f"core reset: {len(reset_nets)} nets, {len(asserted)} of its complement")
     Path(out_path).write_text("\n".join(lines) + "\n")
 
 
 # CHECK
 # Every register's next state, every clock gate enable, macro input and output port of the
 # patched netlist against the ECO netlist, on the same random states.
-def compare(patched_path, reference_path, platform, rounds):
+def compare(patched_path, reference_path, platform, rounds, renames=None):
     cells = read_liberty(liberty_files(platform))
     designs = [Netlist(patched_path, cells), Netlist(reference_path, cells)]
+    for old, new in (renames or {}).items():
+        if old not in designs[0].insts or new in designs[0].insts:
+            raise SystemExit(f"cannot compare {old} as {new} in {patched_path}")
+        designs[0].insts[new] = designs[0].insts.pop(old)
+        designs[0]._index()
+        designs[0]._order = None
     simulators = [Simulator(design, WORDS) for design in designs]
     failures = 0
     for index in range(rounds):
@@ -520,9 +532,12 @@ def main():
     parser.add_argument("--check", help="patched netlist to compare with --reference")
     parser.add_argument("--reference", help="synthesized ECO netlist")
     parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--rename", action="append", default=[],
+                        help="OLD=NEW: an instance of the patched netlist compared under another name")
     args = parser.parse_args()
     if args.check:
-        sys.exit(0 if compare(args.check, args.reference, args.platform, args.rounds) else 1)
+        renames = dict(item.split("=", 1) for item in args.rename)
+        sys.exit(0 if compare(args.check, args.reference, args.platform, args.rounds, renames) else 1)
     find_edits(args.netlist, args.platform, args.out)
 
 

@@ -302,6 +302,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--in-chain", nargs="*", default=[], help="flops that must lie in a chain")
     options = parser.parse_args()
     if not options.def_path and not options.netlist:
         options.def_path = "build/flow/11_placed.def"
@@ -350,9 +351,17 @@ def main():
 
     # TRACE
     traced = []
+    chained = set()
     for chain in range(CHAINS):
         flops, inversions, problem = trace(netlist, chain)
         traced.append((len(flops), inversions % 2, problem))
+        chained.update(flops)
+    for name in options.in_chain:
+        if name not in netlist.masters:
+            return fail("%s is not in %s" % (name, netlist_path))
+        if name not in chained:
+            return fail("%s lies in no chain" % name)
+        print("scan_flush: %s lies in a chain" % name)
     lengths = [length for length, _, problem in traced if not problem]
     cycles = (max(lengths) if lengths else len(scan_flops)) + MARGIN
 
