@@ -320,3 +320,75 @@ The stalled-response case (``eco_stalled_response``), the priority after ``rp_rs
 (``eco_reset_rp``) and the first accepted loads after the core reset (``eco_reset_core``) pass
 on the ECO RTL. The ECO bench fails on the base RTL in ``workload``, ``reset_rp`` and
 ``directed``, as it should.
+
+Metal-only stepping
+-------------------
+
+The metal-only stepping (``doc/eco.rst``, Metal-only stepping) changes no logic beyond the ECO's,
+but it changes how the change is built. Its hazards, and the test or run that covers each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 28 26 17 16
+
+   * - #
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - M1
+     - high
+     - The grant gates enter the U stage, which keeps about 50 ps at SS, from spares 10 to 28 um
+       away, and metal alone cannot resize or add a buffer.
+     - Spare groups by logic density (``doc/plan.rst``), grant gates mapped first, the next state
+       folded so that a contest passes two gates after the tree.
+     - the stepping's routed timing (``make metal-flow``, ``runs/metal_a.rst``)
+     - open: setup -104.4 ps at SS on the grants into the macros' addresses.
+   * - M2
+     - medium
+     - A spare scan flop has no reset, so ``port1_first`` must clear through its D.
+     - ``D = reset_n & (p ^ contested)``, with the core reset taken from the base's nets.
+     - ``make metal-check`` (the stepping against the ECO netlist on random states, the reset
+       among them) and the four-state reset simulation on the stepping's netlist
+     - shown by ``metal-check``: 0 differing points in 4 rounds of 4,096 states.
+   * - M3
+     - medium
+     - The flop has only QN, so its chain gains a flop and may change its sense.
+     - The chain's length and sense are read from the stepping's netlist, and the flush must find
+       the priority flop in a chain.
+     - ``make metal-scan-flush`` (``--in-chain``)
+     - see the README for the run.
+   * - M4
+     - low
+     - An input of a taken spare left off its tie would float.
+     - Only the pins that the change uses leave the tie; every gate of this change uses all its
+       inputs.
+     - the sign-off's structure check on the stepping
+     - see the README for the run.
+   * - M5
+     - low
+     - Hold on the new scan link cannot take a new buffer.
+     - Spare buffers go into the link until hold at FF keeps 15 ps.
+     - the stage's link check
+     - shown: +79.7 ps at FF with no buffer.
+   * - M6
+     - low
+     - One tie cell holds a whole group's inputs low.
+     - 45 pins a tie cell, each within a few microns.
+     - the sign-off's electrical check
+     - shown on layout H's base sign-off.
+   * - M7
+     - medium
+     - A cell moved, resized or added would need new base layers.
+     - The stage compares every cell's master, place and orientation with the base's and stops
+       on any change, and fill is not touched.
+     - the stage itself, and ``[frozen] base_layers`` in the stepping's sign-off
+     - shown by the stage: 163,591 cells unchanged.
+   * - M8
+     - low
+     - The register that holds ``port1_first`` is a spare flop with another name.
+     - The equivalence check follows renamed registers; the project's own check compares it
+       under the RTL's name (``--rename``).
+     - ``make metal-check``
+     - shown: 0 differing points.

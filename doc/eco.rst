@@ -72,8 +72,9 @@ local patch of the routed base, proved equal to the patched RTL's synthesized ne
   next. Each load of ``hit0[w]`` is traced to the registers and macro pins it reaches, and only
   those beyond ``u_load0.m_match`` move to ``hit0'[w]``.
 * Each way gets one or two gates (AO21, or NAND2 and AND2, by the polarity found) at the
-  centroid of the loads it takes over. Four AO33 gates form ``contested`` a pair of ways each, and
-  spare cells of the nearest cluster join them and form the flop's next state.
+  centroid of the loads it takes over. Four AO33 gates form ``contested`` a pair of ways each.
+  Spare cells of the group nearest the way select (an inverter, two NOR2, a NAND2 and the XOR2)
+  join them and form the flop's next state, with a new AND2 for the reset.
 * The new flop (``u_way_select.port1_first``, SDFHx1) is clocked from the free-tree leaf net with
   the nearest scan link whose two flops both hang on that net, and is inserted into that link.
 * Cells are legalized with every cell locked except the new ones and logic cells within three
@@ -94,3 +95,37 @@ at most 300 and the workload's ``FIGURE conflict_share``, port 1's share of the 
 winner the workload saw, between 0.45 and 0.55. The macros are not in ``[frozen]``, since
 placement there would forbid every move; the floorplan check run on the ECO layout holds each
 macro to its base place and orientation.
+
+Metal-only stepping
+===================
+
+The stepping ``bermuda_l1d_eco_metal`` makes the same function on the routed base without new
+base layers: every cell keeps its master and place, fill included, and only spare cells and wires
+change (``eco/metal_patch.tcl``, ``make metal-flow`` into ``build/eco_metal``).
+
+* The nets are found as for the ECO revision (``eco/eco_patch.py``), with each way's ``hit0`` and
+  ``hit1`` in both polarities and the core reset in both, where the base has them.
+* Each gate of the change is mapped onto the nearest free spare of its kind within 30 um of the
+  loads it serves, grant gates first: ``AOI21(hit1, p, ~hit0)`` for loads that take ``hit0'`` and
+  ``OAI21(~hit1, ~p, hit0)`` for loads that take its complement, an inverter where a polarity is
+  missing, a NOR2 a way for ``hit0 & hit1``, an AOI22 a pair of ways with ``~busy``, two NAND2,
+  and for the next state ``XOR2(OAI21(half0, half1, reset_n), NAND2(p, reset_n))``. A spare is
+  taken off its tie only on the pins that it uses. A gate with no spare in reach is listed and the
+  stage stops.
+* The priority flop is the spare flop nearest the way select, already a sink of the tree. Its D,
+  SI and SE leave the tie; it joins the ``clk`` chain whose link passes nearest it, and its QN,
+  which is ``~port1_first``, drives both the grant gates and the next flop's SI. Hold on that link
+  is met with spare buffers if needed; on layout H none was (+79.7 ps at FF).
+* The touched nets lose their wires and are routed again as an update of the global routes, then
+  by detailed routing. No cell is placed, and the stage fails if any cell was added, removed,
+  moved or resized.
+
+On layout H the change takes 39 spare gates of six groups and one spare flop, routes 79 nets
+again, and changes M2 to M7 and vias V1 to V6; M1, V7, M8, V8 and M9 are unchanged (``make
+metal-layers``). It misses setup by 104.4 ps at SS on the grant paths into the macros' addresses,
+so it is not signed off (``runs/metal_a.rst``, README).
+
+``signoff/bermuda_l1d_eco_metal.toml`` includes the base's locked limits, takes the ECO revision's
+patched netlist for equivalence, and freezes ``base_layers``, pins, pin order, outline, clock tree
+and the unchanged layers against the base's final DEF. Its goals are ``cells_moved`` at most 0 and
+the same conflict share as the ECO revision's.

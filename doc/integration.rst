@@ -79,12 +79,12 @@ both        10 ns in ``shift`` scan shift, with ``scan_en`` and ``test_mode`` at
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold, with
 35 ps setup and 8 ps hold uncertainty and 5% derates (``constraints/func.sdc``). Each clock has
-its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (45.3 to 57.9 ps
-at SS and 22.7 to 44.9 ps at FF on layout G, ``make clock-report``).
+its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (45.0 to 72.7 ps
+at SS and 35.1 to 47.6 ps at FF on layout H, ``make clock-report``).
 
 The insertion delay from the clock port is in each Liberty model as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk`` and ``rp_clk``, and the top takes it from there. The
-figures below are from the views of layout G (commit df7fdf2). The Liberty figures are rising, at
+figures below are from the views of layout H, committed with release 1.4. The Liberty figures are rising, at
 0 ps transition on the clock pin. The reference is the register that the view constraints count
 from, early and late with derates. The plain SDC files count their port delays from it, and the
 logs of ``make views`` print it.
@@ -92,9 +92,9 @@ logs of ``make views`` print it.
 ====== ============= ================= ================= ================ ================
 corner supply, temp. ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
 ====== ============= ================= ================= ================ ================
-SS     0.63 V, 100 C 234.8 / 335.8 ps  280.9 / 336.5 ps  41.6 / 45.6 ps   49.5 / 59.6 ps
-TT     0.70 V, 25 C  170.3 / 254.4 ps  213.0 / 252.9 ps  31.5 / 34.5 ps   36.2 / 43.3 ps
-FF     0.77 V, 0 C   132.6 / 208.9 ps  168.7 / 195.6 ps  25.8 / 28.3 ps   29.2 / 34.5 ps
+SS     0.63 V, 100 C 217.8 / 327.2 ps  298.6 / 349.9 ps  46.3 / 49.8 ps   53.5 / 63.6 ps
+TT     0.70 V, 25 C  162.8 / 247.6 ps  209.5 / 248.1 ps  34.9 / 37.7 ps   39.3 / 46.3 ps
+FF     0.77 V, 0 C   129.9 / 203.3 ps  166.6 / 194.8 ps  28.4 / 30.8 ps   31.7 / 37.1 ps
 ====== ============= ================= ================= ================ ================
 
 Port budgets
@@ -147,7 +147,7 @@ columns and chain 15 the 80 ``rp_clk`` flops of the register port. They are stit
 after global placement, and the ``clk`` chains are cut again after the clock tree so that a link
 stays on one leaf of the tree wherever it can. The macros are not in the chains. The scan flops
 (``SDFH*``) have only a QN output, so a chain with an odd number of flops inverts. The table
-gives the chains in the views of layout G (commit df7fdf2), from the ``scan chain`` lines of
+gives the chains of layout H, which has layout G's, from the ``scan chain`` lines of
 ``build/flow/logs/12_cts.log`` (chain 15 from ``10_scan_stitch.log``). Traced through the netlist
 from ``scan_in`` to ``scan_out``, the chains have the same lengths and sense. Their links hold
 buffers, and a few also pass through inverter pairs that timing repair put on a flop's output, so
@@ -181,8 +181,17 @@ The ECO revision alternates the winner after each conflict. It is built by the E
 routed base database into ``build/eco/flow``, and its views by ``make views
 VIEW_FLOW_DIR=build/eco/flow VIEW_NAME=bermuda_l1d_eco``. The ECO adds one flop in
 ``l1d_way_select`` and moves at most 300 instances. The flop joins one of chains 0 to 14, so that
-chain's length and sense must be read from the ECO netlist. On layout G it joins chain 7, which
-then holds 1,038 flops and does not invert.
+chain's length and sense must be read from the ECO netlist.
+
+The metal-only stepping (``bermuda_l1d_eco_metal``) has the ECO revision's function on the base's
+own cells: the same LEF (``views/bermuda_l1d_eco_metal.lef`` equals ``views/bermuda_l1d.lef`` but
+for its first line), the same outline, pins, macros, clock tree and base layers, with spare gates
+and a spare flop rewired in metal and their wires on M2 to M7. The top sees the ECO revision's
+function and port behaviour, and its own timing models
+(``views/bermuda_l1d_eco_metal_{SS,TT,FF}.lib``). The spare flop that becomes ``port1_first``
+joins one of chains 0 to 14, whose length and sense must be read from the stepping's netlist.
+The stepping misses setup by 104 ps at SS, so it is not signed off and its timing models must not
+be used for the top's closure (README).
 
 The 900 MHz grade
 =================
@@ -190,25 +199,23 @@ The 900 MHz grade
 ``bermuda_l1d_900`` is the base revision closed at 1111 ps (900 MHz) on the same RTL and
 macros. Its die, core, pins, pin layers and pin order are those of the 850 MHz grade's routed
 DEF, and its LEF (``views/bermuda_l1d_900.lef``) equals ``views/bermuda_l1d.lef`` but for its
-first line and the SLVT implant layers (``SLVTN``, ``SLVTP``) among the obstructions, since the
-grade holds a cell of that flavour; pins, pin layers and metal obstructions are the same, so the
-top can place either grade in the same place with the same wires and supply straps. Its timing
-models are ``views/bermuda_l1d_900_{SS,TT,FF}.lib``.
+first line, so the top can place either grade in the same place with the same wires and supply
+straps. Its timing models are ``views/bermuda_l1d_900_{SS,TT,FF}.lib``.
 
 What differs for the top:
 
 - ``clk`` at 1111 ps. The core port budgets keep their share of the period: load 501 ps in and
   558 ps out, store and L2 445 ps, TLB 397 ps, scan chains 0 to 14 334 ps; ``rp_clk``, the
   register port's 2.0 ns and shift are unchanged (``doc/plan.rst``, The 900 MHz grade).
-- The clock insertion delay. From the grade's views of run g10 (``runs/grade_900.rst``), committed
-  with it (rising, 0 ps transition):
+- The clock insertion delay. From the grade's views on layout H, committed with release 1.4
+  (rising, 0 ps transition):
 
   ====== ================= ================= ================ ================
   corner ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
   ====== ================= ================= ================ ================
-  SS     202.5 / 345.5 ps  283.0 / 340.0 ps  41.4 / 45.8 ps   49.8 / 60.0 ps
-  TT     143.2 / 259.2 ps  208.4 / 246.8 ps  31.3 / 34.7 ps   36.5 / 43.5 ps
-  FF     108.2 / 211.3 ps  163.2 / 192.1 ps  25.5 / 28.5 ps   29.4 / 34.7 ps
+  SS     192.9 / 329.4 ps  269.6 / 321.5 ps  41.3 / 45.4 ps   49.3 / 59.5 ps
+  TT     142.4 / 246.6 ps  199.2 / 235.3 ps  31.4 / 34.3 ps   36.3 / 43.4 ps
+  FF     113.5 / 203.0 ps  169.6 / 198.5 ps  25.7 / 28.1 ps   29.4 / 34.8 ps
   ====== ================= ================= ================ ================
 
 - The macros are clocked 88 ps ahead of their driving flops, and the static drop allows for 6.36
@@ -244,8 +251,9 @@ register's clock pin, whose latency differs by corner. They keep the block's cro
 exceptions by internal pin name, for timing the block flat inside the top. Shift timing at the
 top needs the netlist, SPEF and shift SDC, since the Liberty models are ``func`` only.
 
-The views committed at df7fdf2 are the views of layout G, written from ``build/flow/final.odb``
-on the outline above. Layout G has the pins and LEF of layout F.
+The views committed with release 1.4 are the views of layout H, written from
+``build/flow/final.odb`` on the outline above. Layout H has the pins and LEF of layout G, which has
+those of layout F; only the timing models differ.
 
 Estimates
 =========

@@ -732,6 +732,96 @@ microtag array is placed by bit, so each row gate drives a trunk across the whol
 the double rule the trunks behind the gates took 4.5% of the global router's demand and held the
 array and the tag groups at their capacity (``runs/closure_f.rst``).
 
+Hold buffers
+------------
+
+The clock report (``make clock-report``) counts the hold buffers of the routed database. Those on
+functional paths are sorted by the groups of ``make worst-paths`` and by the clock skew of the worst
+hold path through each buffer at FF, which is the corner that binds every one of them. The skew is
+taken as the hold check takes it: the late clock arrival at the capture register less the early
+arrival at the launch register (for a port, the port's reference register) and the
+reconvergence credit. Spare cells are never counted. The figures for layout G come from the clean
+``make signoff`` on commit 623e11f (release 1.3), those for layout H from the release 1.4 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - hold buffers (mean skew)
+     - layout G
+     - ps
+     - layout H
+     - ps
+     - grade, H
+     - ps
+   * - input ports
+     - 2,463
+     - 33.3
+     - 2,424
+     - 15.1
+     - 1,596
+     - 19.6
+   * - output ports
+     - 0
+     -
+     - 1,148
+     - 40.3
+     - 421
+     - 26.9
+   * - register to register
+     - 316
+     - 38.0
+     - 609
+     - 30.0
+     - 249
+     - 31.3
+   * - U stage into the macros
+     - 6
+     - -6.8
+     - 1
+     - -12.1
+     - 1
+     - -34.8
+   * - functional paths
+     - 2,785
+     - 33.8
+     - 4,182
+     - 24.2
+     - 2,267
+     - 22.2
+   * - scan links
+     - 681
+     -
+     - 628
+     -
+     - 682
+     -
+
+No buffer sits on the M stage, because the macros' clock-to-output covers their hold, and the
+macro clock lead calls for none: the few on the U stage lie on tag macro write enables, whose path
+from the arbiter's register is a few cells long against the macro's 50 ps hold time (typical-only
+view, an estimate), and their skew is below zero.
+
+Most hold buffers sit on port paths. Nearly every input reaches its register through its port
+buffer alone, a data path of about 20 ps, and the constraints give each port a minimum delay of
+0 ps from the reference register. On layout G the main cause was the clock skew that such a path
+sees in the hold check, 33 ps on average: the tree places the capture registers only about 6 ps
+after the reference register, and the rest is the early and late derates on the whole insertion
+delay of about 187 ps at FF, which a port path bears in full because it gets no reconvergence
+credit. With the 8 ps uncertainty, a library hold time of about 7 ps and the repair's 15 ps
+margin, each input bit needed about 40 ps more than its path gives, 2.4 buffers per input
+endpoint.
+
+On layout H the flow also repairs port hold against each corner's reference register (the 900
+MHz grade's correction). The register that the flow's constraints count from arrived 34.5 ps
+after the FF mean on the global routes and 15.5 ps after it on the extracted wires, so the inputs
+were repaired against minimum delays lowered by that much, which the sign-off's own choice of
+register calls for. The outputs are repaired against the late register itself, which asks more
+of them than the sign-off does: that is the main cause of the 1,148 output buffers, and of the
+higher count on layout H. The register-to-register buffers are on short moves between registers:
+the load pipes' fields from stage to stage, the micro-DTLB page into ``m_ppn`` and the store queue
+into the merge register.
+
 
 Resets and tag sweep
 ====================
@@ -766,14 +856,39 @@ Spare cells and the ECO
 In the base revision, when both loads predict the same data macro, port 0 always wins. The ECO
 adds one priority flop that alternates the winner after each conflict, about 30 gates inside the
 bank-select path among the macros. The macros, pins, outline and clock tree are frozen, and at
-most 300 existing instances may move.
+most 300 existing instances may move. Sign-off of the ECO uses ``signoff/bermuda_l1d_eco.toml``
+with the same limits and a ``[frozen]`` table on the base routed database.
 
-For it, four spare clusters are placed in the band around the way select, 10 um north and south
-of the core centre and 28 um west and east of it, before global placement, and fixed. Each holds
-one scan flop and 12 gates (three NAND2, two NOR2, two inverters, AOI22, OAI21, AND2, OR2 and
-XOR2) with tied inputs. The ECO connects one spare flop to an existing clock leaf
-and scan chain. Sign-off of the ECO uses ``signoff/bermuda_l1d_eco.toml`` with the same limits and
-a ``[frozen]`` table on the base routed database.
+The same function is also made as a metal-only stepping (``bermuda_l1d_eco_metal``): the base
+layers stay as they are, and only spare cells are rewired. The spare plan is sized for that
+change and for one of similar size in any other unit.
+
+* Kinds. Mapped onto two-input gates, AOI and OAI, the change takes 39 gates: 11 inverters, 8
+  NOR2, 7 OAI21, 5 AOI21, 4 AOI22, 3 NAND2 and an XOR2, and one scan flop
+  (``runs/metal_a.rst``). A group holds 20 gates in about those shares, four inverters, three
+  NOR2, three OAI21, two each of NAND2, AOI21 and AOI22, and an XOR2, with two BUFx2 and a BUFx4
+  for repair and scan links, one scan flop on the core clock and one tie cell. The gates are LVT,
+  since a metal-only change cannot swap thresholds.
+* Reach. A spare serves loads within 30 um (Manhattan), a detour of at most 60 um of wire.
+* Share. The binding kinds are AOI22 (four needed, two a group), OAI21 and NOR2 (seven and eight,
+  three a group) and inverters (eleven, four a group), so at least three groups, and four with
+  some choice, must lie within reach of the way select. Groups follow the logic: a first placement
+  is binned at 15 um, and a group is due for each 80 um2 of placed cell area, at the centre of the
+  bin's logic. At one group for each 120 um2 (73 groups) only one group lay within 26 um of the
+  way select, and four gates found none within 30 um. At 80 um2 there are 109 groups, five within
+  32 um of the way select, and every gate is mapped. The way select lies between the tag-macro
+  columns, where the logic is thinner than in any unit's own region, so a change of the same size
+  elsewhere finds at least as many groups within reach.
+* Cost. 109 groups are 2,398 cells and 253 um2, 2.9% of the placed logic's area; utilization
+  rises from 63.1% (layout G) to 64.1%. The groups are placed and fixed before global placement,
+  their gates are kept from timing repair, and the flops take a leaf of the clock tree like any
+  other flop. Their inputs are tied low, one tie cell to a group (45 pins).
+
+Layout G had four clusters of 12 gates and no buffer, and the change found spares for 15 of its
+39 gates within reach. On layout H every gate is mapped, but the stepping misses setup by 104 ps,
+because the grant gates put 15 to 25 um of detour and an x1 gate into the U stage, which keeps
+about 50 ps at SS (``runs/metal_a.rst``). A stepping that closes would need spares within a few
+microns of each way's grant logic, or a base closed with about 150 ps kept on the grant paths.
 
 
 Verification and sign-off

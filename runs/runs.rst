@@ -41,6 +41,18 @@ typical-only timing views are estimates.
 31  macro clocks at global rt.   GDS [g]       +39.6    0     +15.1 [p]    0/0/0/0  0 [h]     layout G
 32  layout G, clean sign-off     GDS           +51.8    0     +14.2        0/0/0/0  0         11,246 [e]
 33  ECO on layout G, sign-off    GDS           +16.5    0     +14.1        0/0      0         63.2%
+34  73 spare groups, own pins    GDS [g]       +48.5    0     +15.0 [p]    0/0/0/0  0 [h]     rejected
+35  109 groups, layout G's pins  GDS [g]       +24.1    0     +15.1 [p]    0/0/0/0/0 0 [h]    layout H
+36  groups on a Hilbert walk     GDS [g]       +26.1    0     +15.1 [p]    1/1/1/0/0 0 [h]    rejected
+37  layout H, clean sign-off     RUN37
+38  ECO on layout H, sign-off    RUN38
+39  900 MHz grade on layout H    RUN39
+40  metal stepping on layout G   mapping       n/a      n/a   n/a          n/a      n/a       15 of 39 gates
+41  metal, 73 groups [q]         mapping       n/a      n/a   n/a          n/a      n/a       36 of 40 gates
+42  metal, 109 groups [q]        GDS [g]       -110.0   n/a   +15.1 [p]    0/0      0 [h]     39 of 39 gates
+43  metal, next state folded     GDS [g]       -104.4   -7454 +15.1 [p]    0/0      0 [h]     best
+44  metal, spares nearer drivers global route  -148.2   n/a   n/a          0/0      n/a       rejected
+RUN45
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -60,7 +72,10 @@ on, overflow is counted at every global route by the corrected check (``closure_
 route / update after repair / final route, and for run 26 the routed hold repair's update too;
 for the ECO, its two updates. Counted so, layout E (runs 17 and 19) was 1/1/0/20 and its ECO
 1/0. [o] On layout F, at 4 threads; the other runs at 8. [p] The flow's extracted FF figure
-after the routed hold repair (``closure_g.rst``).
+after the routed hold repair (``closure_g.rst``). [q] Runs 41 to 44 are the metal-only stepping of
+the ECO on layout H's trial (run 34) and on layout H (``metal_a.rst``, m2 to m5); overflow is that
+of the stepping's two global-route updates, and WNS the worst of its extracted wires at SS. From
+run 35 on, overflow counts the third global route of the stage (after the macro clock cells).
 
 Records
 -------
@@ -82,4 +97,8 @@ Records
   ``make signoff`` of both revisions on layout G.
 - ``grade_900.rst``: the 900 MHz grade's measurement, the changes judged for it (runs g1 to
   g10) and its sign-off.
+- ``closure_h.rst``: runs 34 to 39, the spare groups of layout H, the pins read from layout G,
+  and the clean ``make signoff`` of the base, the ECO and the grade on layout H.
+- ``metal_a.rst``: runs 40 to 44, the metal-only stepping of the ECO on layout G's clusters and
+  layout H's groups (m1 to m5).
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
