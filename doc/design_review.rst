@@ -358,14 +358,15 @@ but it changes how the change is built. Its hazards, and the test or run that co
      - The chain's length and sense are read from the stepping's netlist, and the flush must find
        the priority flop in a chain.
      - ``make metal-scan-flush`` (``--in-chain``)
-     - see the README for the run.
+     - shown: ``spare_65_flop0`` joins chain 7 (1,038 flops, no longer inverting), and all 16
+       chains flush on layout H.
    * - M4
      - low
      - An input of a taken spare left off its tie would float.
      - Only the pins that the change uses leave the tie; every gate of this change uses all its
        inputs.
-     - the sign-off's structure check on the stepping
-     - see the README for the run.
+     - the sign-off's structure check on the stepping, in ``make signoff``
+     - its result is in the README.
    * - M5
      - low
      - Hold on the new scan link cannot take a new buffer.

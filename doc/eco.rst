@@ -121,8 +121,9 @@ change (``eco/metal_patch.tcl``, ``make metal-flow`` into ``build/eco_metal``).
   moved or resized.
 
 On layout H the change takes 39 spare gates of six groups and one spare flop, routes 79 nets
-again, and changes M2 to M7 and vias V1 to V6; M1, V7, M8, V8 and M9 are unchanged (``make
-metal-layers``). It misses setup by 104.4 ps at SS on the grant paths into the macros' addresses,
+again, and changes the wires of M2 to M7 and the vias V1 to V6 (``make metal-layers``). M1 keeps
+its shapes but takes new vias on the spares' pins, so the masks of M1 to M7 and V1 to V6 change,
+and those of V7, M8, V8 and M9 do not. It misses setup by 104.4 ps at SS on the grant paths into the macros' addresses,
 so it is not signed off (``runs/metal_a.rst``, README).
 
 ``signoff/bermuda_l1d_eco_metal.toml`` includes the base's locked limits, takes the ECO revision's

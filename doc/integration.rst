@@ -189,7 +189,8 @@ for its first line), the same outline, pins, macros, clock tree and base layers,
 and a spare flop rewired in metal and their wires on M2 to M7. The top sees the ECO revision's
 function and port behaviour, and its own timing models
 (``views/bermuda_l1d_eco_metal_{SS,TT,FF}.lib``). The spare flop that becomes ``port1_first``
-joins one of chains 0 to 14, whose length and sense must be read from the stepping's netlist.
+joins one of chains 0 to 14 (chain 7 on layout H, then 1,038 flops and not inverting), whose
+length and sense must be read from the stepping's netlist.
 The stepping misses setup by 104 ps at SS, so it is not signed off and its timing models must not
 be used for the top's closure (README).
 

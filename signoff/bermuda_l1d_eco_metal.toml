@@ -97,12 +97,13 @@ workload = "test=workload"
 # FROZEN BASE LAYERS
 # The stepping is made on the routed base by rewiring spare cells, so every cell, fill included,
 # stays as it is, and the priority flop is a spare flop that the tree already clocks. The layers
-# listed are those that the change leaves alone (make metal-layers).
+# listed are those whose wires and vias the change leaves alone (make metal-layers); M1 keeps its
+# shapes but takes new vias on the spares' pins.
 
 [frozen]
 start = "build/flow/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "V7", "M8", "V8", "M9"]
+layers = ["M8", "M9"]
 reason = "a metal-only stepping of the base: its base layers, pins, outline, clock tree and the layers that the change does not touch are those of the base"
 
 # GOALS
