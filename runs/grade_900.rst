@@ -267,3 +267,30 @@ command and by every own check. Its thinnest margin is the M stage from the tag 
 fill buffer's request, which the routed threshold swaps close: the clock lead of several tag
 macros ends 20 to 25 ps short of the 88 ps aim on extracted wires, since the buffer chosen on the
 global routes cannot see the extracted delay of its wire.
+
+On layout H's flow (run g11)
+----------------------------
+
+Layout H (``closure_h.rst``) gives the base spare groups and its own pin file, and makes the
+four corrections of runs g7 to g10 the flow's own for both grades; the grade keeps
+``CORE_PERIOD_PS``, ``PIN_DEF`` (the base's routed DEF), ``MACRO_LEAD_PS``, ``DATA_M6_PITCH`` and
+``GRT_SWAP_FIRST``. Its first placement now also places 110 spare groups (2,420 cells), by the
+same rule as the base's. The grade was built again on that flow, at 8 threads:
+
+=========================== ============ ============
+figure (flow, extracted)    run g10      run g11
+=========================== ============ ============
+setup at SS                 +11.7 ps     +27.7 ps
+hold at FF, TT              +15.1, +25.3  +15.1, +17.6 ps
+U stage into the macros     +57.2 ps     +32.8 ps
+M stage out of the macros   +11.7 ps     +30.4 ps
+register to register        +24.3 ps     +27.6 ps
+input ports                 +29.3 ps     +75.5 ps
+global-route overflow       0            0 at every global route
+SLVT cells                  1            0
+hold buffers, functional    3,141        2,267
+=========================== ============ ============
+
+The M stage no longer needs the routed threshold swaps: the setup repair found no miss on the
+extracted wires and swapped nothing. Without an SLVT cell the grade's LEF now equals the base's
+but for its first line. Its sign-off is in the README.

@@ -1,5 +1,5 @@
 Metal-only stepping: mapping onto the spares and timing
-======================================================
+=======================================================
 
 The stepping ``bermuda_l1d_eco_metal`` makes the ECO revision's function (``eco/rtl.patch``) on
 the routed base by rewiring spare cells alone: no cell is added, removed, moved or resized, and

@@ -42,17 +42,17 @@ typical-only timing views are estimates.
 32  layout G, clean sign-off     GDS           +51.8    0     +14.2        0/0/0/0  0         11,246 [e]
 33  ECO on layout G, sign-off    GDS           +16.5    0     +14.1        0/0      0         63.2%
 34  73 spare groups, own pins    GDS [g]       +48.5    0     +15.0 [p]    0/0/0/0  0 [h]     rejected
-35  109 groups, layout G's pins  GDS [g]       +24.1    0     +15.1 [p]    0/0/0/0/0 0 [h]    layout H
-36  groups on a Hilbert walk     GDS [g]       +26.1    0     +15.1 [p]    1/1/1/0/0 0 [h]    rejected
-37  layout H, clean sign-off     RUN37
-38  ECO on layout H, sign-off    RUN38
-39  900 MHz grade on layout H    RUN39
+35  109 groups, layout G's pins  GDS [g]       +24.1    0     +15.1 [p]    0/0/0/0  0 [h]     layout H
+36  groups on a Hilbert walk     GDS [g]       +26.1    0     +15.1 [p]    1 [r]    0 [h]     rejected
+37  layout H, clean sign-off     GDS           +32.1    0     +12.9        0/0/0/0  0         11,611 [e]
+38  ECO on layout H, sign-off    GDS           +18.7    0     +12.9        0/0      0         64.1%
+39  900 MHz grade on layout H    GDS           +33.2    0     +13.0        0/0/0/0  0         11,395 [e]
 40  metal stepping on layout G   mapping       n/a      n/a   n/a          n/a      n/a       15 of 39 gates
 41  metal, 73 groups [q]         mapping       n/a      n/a   n/a          n/a      n/a       36 of 40 gates
 42  metal, 109 groups [q]        GDS [g]       -110.0   n/a   +15.1 [p]    0/0      0 [h]     39 of 39 gates
 43  metal, next state folded     GDS [g]       -104.4   -7454 +15.1 [p]    0/0      0 [h]     best
 44  metal, spares nearer drivers global route  -148.2   n/a   n/a          0/0      n/a       rejected
-RUN45
+45  metal stepping, sign-off     GDS           -75.1    -3055 +12.9        0/0      0         open
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -75,7 +75,9 @@ for the ECO, its two updates. Counted so, layout E (runs 17 and 19) was 1/1/0/20
 after the routed hold repair (``closure_g.rst``). [q] Runs 41 to 44 are the metal-only stepping of
 the ECO on layout H's trial (run 34) and on layout H (``metal_a.rst``, m2 to m5); overflow is that
 of the stepping's two global-route updates, and WNS the worst of its extracted wires at SS. From
-run 35 on, overflow counts the third global route of the stage (after the macro clock cells).
+run 35 on, overflow counts the third global route of the stage (after the macro clock cells)
+where there is one. [r] 1 track at the stage's first route and both updates, 0 at the routed
+hold repair's two. Run 45's WNS and TNS are the sign-off's.
 
 Records
 -------
