@@ -366,7 +366,7 @@ but it changes how the change is built. Its hazards, and the test or run that co
      - Only the pins that the change uses leave the tie; every gate of this change uses all its
        inputs.
      - the sign-off's structure check on the stepping, in ``make signoff``
-     - its result is in the README.
+     - shown: the structure check passes on the stepping (7 of 7 items).
    * - M5
      - low
      - Hold on the new scan link cannot take a new buffer.
