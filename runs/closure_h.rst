@@ -77,3 +77,29 @@ read data into the fill buffer's request), hold +12.9 ps at FF and +25.4 ps at T
 1.61% (11.3 mV, an estimate), 130.0 mW on the workload (an estimate), clock skew 49.2 ps, port
 skew 26.2 ps, utilization 64.1%, DRC 0 and LVS passing. The clean ``make signoff`` of all four
 levels is in the README.
+
+Release runs
+------------
+
+The build of the recorded run was lost with its machine, so the release runs stand on a build made
+again from commit 2b817d3 with an empty build folder at 8 threads (``make finish``, ``make
+eco-flow``, ``make g900-finish``, ``make metal-flow`` and ``make views`` for each level). It
+equalled the recorded run's byte for byte: the base's final DEF has the SHA-256 digest of run 37's
+build (2ec75f5f4e3f0fa3...), and the LEF and the Liberty views at SS, TT and FF of all four levels
+equal the committed ones. Every project check of the four levels passed again on it (the base's, the
+ECO's, the grade's and the stepping's lists, as ``make signoff`` runs them).
+
+``signoff run --release`` then ran on that build in the project's folder, one level after the
+other, each with its own output folder:
+
+=================== ================ ===================== ==========================================
+Level               Result           Time (UTC)            Figures
+=================== ================ ===================== ==========================================
+``bermuda_l1d``     SIGNOFF PASS, 30 12:58 to 14:01        setup +32.1 ps, hold +12.9 ps, 130.0 mW
+``bermuda_l1d_eco`` SIGNOFF PASS, 31 14:04 to 15:13        setup +18.7 ps, hold +12.9 ps, share 0.494
+``bermuda_l1d_900`` SIGNOFF PASS, 31 15:14 to 16:22        setup +33.2 ps, hold +13.0 ps, 137.5 mW
+=================== ================ ===================== ==========================================
+
+``lock`` and ``record`` passed in each: the figures equal those recorded in ``runs/signoff.csv``
+from commit 9118453. The stepping's release run was not made, since its whole sign-off is open on
+setup at SS (``metal_a.rst``).

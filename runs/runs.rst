@@ -100,7 +100,8 @@ Records
 - ``grade_900.rst``: the 900 MHz grade's measurement, the changes judged for it (runs g1 to
   g10) and its sign-off.
 - ``closure_h.rst``: runs 34 to 39, the spare groups of layout H, the pins read from layout G,
-  and the clean ``make signoff`` of the base, the ECO and the grade on layout H.
+  the clean ``make signoff`` of the base, the ECO and the grade on layout H, and the release
+  runs of release 1.4.
 - ``metal_a.rst``: runs 40 to 44, the metal-only stepping of the ECO on layout G's clusters and
   layout H's groups (m1 to m5).
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
