@@ -180,9 +180,10 @@ what is still pending otherwise.
        writes it without ownership.
      - The store miss waits for that fill buffer entry to complete, then repeats its tag lookup
        before it asks for ownership.
-     - c3_store_miss_on_pending_fill; message and pipeline models
-     - shown. Fixed by letting the store miss wait and look up again. The case passes, and both
-       models pass.
+     - c3_store_miss_on_pending_fill; store_at_fill_completion; message and pipeline models
+     - shown. Fixed by letting the store miss wait and look up again. A store that finds the
+       entry in the cycle of its completion looks up again at once, because that completion
+       will not pulse again. Both cases pass, and both models pass.
    * - C4
      - high
      - Micro-DTLB entries cannot be invalidated, so loads keep using old translations after the
@@ -272,10 +273,11 @@ copy (``make eco-source``).
    * - E5
      - medium
      - ``[frozen]`` kept no macro, so a moved macro would pass the ECO's own sign-off.
-     - ``[frozen]`` cannot hold placement while 300 cells may move, so the floorplan check runs
-       on the ECO layout and holds every macro to its base place and orientation.
-     - the floorplan check on the ECO layout (``make eco-floorplan``)
-     - shown: the check passes on the ECO layout.
+     - ``[frozen]`` cannot hold placement while 300 cells may move, so the floorplan check on
+       the ECO layout compares every macro's origin and orientation with the base routed DEF.
+     - the floorplan check on the ECO layout (``make eco-floorplan``) and on a copy with three
+       macros turned or moved (``make eco-floorplan-fault``)
+     - shown: the check passes on the ECO layout and fails on the copy.
    * - E6
      - low
      - The flop on a reset other than the core flops' would clear late in ``test_mode``.

@@ -388,6 +388,7 @@ module l1d_store_pipe (
   logic        miss_drained;
   logic        miss_done;
   logic [1:0]  match_id;
+  logic        miss_match_done;
 
   assign miss_start = decide & ~decide_hit;
   assign miss_drained = (head == miss_index) & ~read_pins & ~read_back & ~merged_valid;
@@ -402,9 +403,12 @@ module l1d_store_pipe (
     end
   end
 
+  // An entry is still valid in the cycle of its completion pulse, so a store that finds its
+  // line in an entry completing in that cycle looks up again at once instead of waiting.
+  assign miss_match_done = |(miss_line_match & fill_done);
   assign miss_alloc = miss_active & (miss_state == MISS_CHECK) & ~|miss_line_match;
   assign miss_done = miss_active & (miss_state == MISS_WAIT_FILL) & fill_done[miss_entry];
-  assign miss_redo = miss_active & (miss_state == MISS_WAIT_ENTRY) & fill_done[miss_entry];
+  assign miss_redo = miss_active & (((miss_state == MISS_WAIT_ENTRY) & fill_done[miss_entry]) | ((miss_state == MISS_CHECK) & miss_match_done));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -424,7 +428,9 @@ module l1d_store_pipe (
             end
           end
           MISS_CHECK: begin
-            if (|miss_line_match) begin
+            if (miss_match_done) begin
+              miss_active <= 1'b0;
+            end else if (|miss_line_match) begin
               miss_state <= MISS_WAIT_ENTRY;
             end else if (miss_alloc_grant) begin
               miss_state <= MISS_WAIT_FILL;

@@ -2252,6 +2252,45 @@ module l1d_tb;
     case_end("c3_store_miss_on_pending_fill");
   endtask
 
+  // A store miss that checks the fill buffer in the cycle in which the load fill of its line
+  // completes. The store is offered at every cycle after the fill is let go, so that one offer
+  // meets the completion, and each store must complete after a lookup again.
+  task automatic case_store_at_fill_completion();
+    page_t page;
+    case_begin(1'b0);
+    page = case_page(24, 16'h0001);
+    for (int offset = 0; offset < 16; offset++) begin
+      logic [5:0] set;
+      line_t      line;
+      int         requests;
+      set = 6'(8 + offset);
+      line = line_of(page, set);
+      fill_state_for[line] = offset[0] ? STATE_S : STATE_E;
+      load_until_hit(0, compose(page, 6'(40 + offset), 0, 0));
+      fill_hold[line] = 1'b1;
+      void'(push_load(0, compose(page, set, 0, 0), 3'd4));
+      wait_until_requested(line, 1);
+      wait_cycles(4);
+      fill_hold[line] = 1'b0;
+      wait_cycles(offset);
+      push_store(physical(page, set, 1), random_chunk(), 16'h0FF0);
+      wait_stores(400);
+      if (model.pending_stores.size() > 0) begin
+        fail($sformatf("a store offered %0d cycles after its line's fill was let go never completed", offset));
+        break;
+      end
+      drain();
+      requests = request_count(line);
+      if (offset[0] && (requests != 2 || model.last_request_kind[line] != REQUEST_UPGRADE))
+        fail($sformatf("offset %0d: the store did not upgrade the shared line its fill brought", offset));
+      if (!offset[0] && !(requests == 1 || (requests == 2 && model.last_request_kind[line] == REQUEST_GETM)))
+        fail($sformatf("offset %0d: the store neither hit the line its fill brought in E nor asked for it with GetM", offset));
+      fill_state_for.delete(line);
+      fill_hold.delete(line);
+    end
+    case_end("store_at_fill_completion");
+  endtask
+
   task automatic case_c4_tlb_invalidate();
     page_t  first;
     page_t  second;
@@ -2796,6 +2835,7 @@ module l1d_tb;
     case_c1_store_to_reserved_victim();
     case_c2_miss_against_eviction();
     case_c3_store_miss_on_pending_fill();
+    case_store_at_fill_completion();
     case_c4_tlb_invalidate();
     case_c6_forward_boundary();
     case_plru_order();
