@@ -575,7 +575,8 @@ Stores
 The store address is physical. ``st_addr[11:6]`` is the set, ``st_addr[5:4]`` the chunk, and
 ``st_addr[3:0]`` are ignored because ``st_be`` gives the bytes. The block accepts at most one
 store every two cycles, so ``st_ready`` is low in the cycle after every store transfer. At most
-four accepted stores wait in the block before they complete.
+six accepted stores wait for their ``st_done``: four in the store queue, one merged chunk waiting
+for its write and one written store whose ``st_done`` has not yet pulsed.
 
 Stores complete in the order of acceptance. ``st_done`` pulses once for every accepted store,
 when its bytes are in the data macro, and carries no ID. A store with ``st_be`` = 0 is
@@ -754,7 +755,9 @@ Otherwise the response is one beat with ``l2_prsp_last`` = 1 and zero data. Dirt
 every store whose ``st_done`` has pulsed.
 
 Once L2 has sent the first beat of a fill, it must send the other three without waiting for a
-probe response. ``l2_probe_ready`` is low while the two-entry probe buffer is full.
+probe response. ``l2_probe_ready`` is low while the two-entry probe buffer is full. A probe
+leaves the buffer when its response is ready to send, so up to three accepted probes can be
+unanswered (two in the buffer and one whose response waits for ``l2_prsp_ready``).
 
 The block answers a probe from its tags when no beat of a fill for the line has arrived, and
 otherwise waits for that fill to be installed. This is correct only if L2 keeps two rules, found
@@ -779,8 +782,12 @@ associative, with round-robin replacement. A load that misses answers replay and
 ``tlb_req_valid`` with its page unless a refill is outstanding. If both ports miss in one cycle,
 the request carries one of the two pages. After a ``tlb_req`` transfer the block sends no other
 request until the ``tlb_fill`` transfer, and every request gets one fill. A fill whose page is
-already present overwrites that entry. ``tlb_fill_ready`` is high whenever the block is out of
-reset and the tag sweep is done.
+already present overwrites that entry. Any other fill writes the entry named by a single
+round-robin pointer, even when another entry is invalid, and then advances the pointer by one,
+from the last entry back to entry 0. The core reset sets the pointer to entry 0. An overwrite, an
+invalidate and a fill that an invalidate discards leave it where it is. So does a fill transferred
+in the cycle before the ``tlb_inv`` transfer, whose entry the invalidate clears.
+``tlb_fill_ready`` is high whenever the block is out of reset and the tag sweep is done.
 
 A load accepted two or more cycles after a ``tlb_fill`` transfer sees the new entry. A load accepted
 earlier may see it or not.
@@ -925,13 +932,17 @@ Core reset alone (``rst_n``)
    writes state I with good parity into every row of the tag macros. The west, east and TLB ports
    drop everything outstanding on both sides, and L2's fill credits restart at 4. The testbench
    waits for ``ldK_req_ready`` or ``st_ready`` to rise and makes its first access in the first
-   cycle in which it is high. The register port holds ``rp_ack`` low for a request that has not
-   yet been acknowledged, and completes it normally after the sweep.
+   cycle in which it is high. The register port holds ``rp_ack`` low for a request that the core
+   has not yet performed, and completes it normally after the sweep.
 
 Register port reset alone (``rp_rst_n``)
    Only the ``rp_clk`` side of the handshake is cleared, and ``rp_ack`` is low. Counters and the
    error log are kept. A request in flight is lost, and the requester must hold
-   ``rp_req`` low while ``rp_rst_n`` is low.
+   ``rp_req`` low while ``rp_rst_n`` is low. To avoid a stale acknowledge of the lost request
+   ending a new handshake, the port takes no request for a few cycles after ``rp_rst_n`` rises.
+   It takes requests from the ninth rising edge of ``rp_clk`` after the rise, also when an
+   acknowledge was in flight at the reset, and a request raised after the rise waits at most
+   until then.
 
 
 Requests that meet
@@ -1002,10 +1013,10 @@ the order is free, the testbench must accept either order.
    * - store and a tag parity error in its set
      - the store takes the miss path, and its fill allocation logs and clears the bad way
    * - register access during a core reset
-     - a request that is not yet acknowledged completes after the sweep, on the state after reset.
-       For a write acknowledged just before the reset, the order is free. The reset may clear the
-       written value, or the write is applied again after the sweep because ``rp_req`` was still
-       high.
+     - the order is free, and ``rp_ack`` shows the outcome. A request whose ``rp_ack`` rises
+       before ``rst_n`` falls, or by the fourth rising edge of ``rp_clk`` after it, was performed
+       before the reset, and the reset clears a written value. A request acknowledged later is
+       performed after the sweep, on the state after reset, and a write then keeps its value.
    * - register write and counter event in one cycle
      - the written value is kept
 
@@ -1036,7 +1047,8 @@ and hold when nothing else uses the resources involved.
      - first response beat valid by cycle N+8
    * - ``rst_n`` rises
      - ports ready within 72 ``clk`` cycles
-   * - ``rp_req`` rises or falls, with the core out of reset and the sweep done
+   * - ``rp_req`` rises or falls, or the ninth rising edge of ``rp_clk`` after ``rp_rst_n``
+       rises if that is later, with the core out of reset and the sweep done
      - ``rp_ack`` follows within 6 ``rp_clk`` plus 6 ``clk`` cycles
 
 Throughput on conflict-free traffic is two loads per cycle, one store every two cycles, and one
