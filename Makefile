@@ -73,7 +73,7 @@ FINAL_DEF := $(FLOW_DIR)/final.def
 OWN_CHECKS := check-floorplan-final slvt-share-final scan-flush-final macro-pins grt-overflow clock-report \
               worst-paths reset-xsim reset-xsim-netlist reset-xsim-final
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/final.def
-ECO_OWN_CHECKS := eco-floorplan eco-slvt-share eco-scan-flush eco-macro-pins eco-check eco-reset-xsim \
+ECO_OWN_CHECKS := eco-floorplan eco-floorplan-fault eco-slvt-share eco-scan-flush eco-macro-pins eco-check eco-reset-xsim \
                   eco-reset-xsim-netlist eco-grt-overflow
 
 .PHONY: signoff-base signoff-eco eco-bench reset-xsim-final $(ECO_OWN_CHECKS)
@@ -105,7 +105,18 @@ eco-bench: eco-source
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
 eco-floorplan: eco-flow
-	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(ECO_FINAL_DEF) --settings flow/settings.tcl --base-def $(ECO_BASE_DIR)/final.def
+
+# A copy of the ECO layout with three macros turned or moved: the comparison with the base must fail.
+eco-floorplan-fault: eco-flow
+	@mkdir -p build/checks
+	python3 tests/cases/macro_move.py $(ECO_FINAL_DEF) build/checks/eco_macro_moved.def
+	! python3 scripts/check_floorplan.py --def build/checks/eco_macro_moved.def --settings flow/settings.tcl \
+	  --base-def $(ECO_BASE_DIR)/final.def > build/checks/eco_floorplan_fault.txt
+	grep -q "^FAIL macros against the base: " build/checks/eco_floorplan_fault.txt
+	grep -qF "g_way\[1\].u_data.u_ram is " build/checks/eco_floorplan_fault.txt
+	grep -qF "g_way\[5\].u_data.u_ram is at " build/checks/eco_floorplan_fault.txt
+	grep -qF "g_way\[4\].u_tag.u_high is at " build/checks/eco_floorplan_fault.txt
 
 eco-slvt-share: eco-flow
 	python3 scripts/slvt_share.py $(ECO_FINAL_DEF)

@@ -93,8 +93,9 @@ table starts from the base routed database and keeps pins, pin order, outline an
 tree, with the new flop's clock pin listed under ``except``. Its own goals are ``cells_moved``
 at most 300 and the workload's ``FIGURE conflict_share``, port 1's share of the conflicts whose
 winner the workload saw, between 0.45 and 0.55. The macros are not in ``[frozen]``, since
-placement there would forbid every move; the floorplan check run on the ECO layout holds each
-macro to its base place and orientation.
+placement there would forbid every move. Instead the floorplan check on the ECO layout compares
+the origin and orientation of every macro with the base routed DEF that ``[frozen]`` starts from,
+and fails on a copy with three macros turned or moved (``make eco-floorplan-fault``).
 
 Metal-only stepping
 ===================

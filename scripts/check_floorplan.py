@@ -222,6 +222,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--base-def", help="a layout whose macros this one must keep in place")
     args = parser.parse_args()
 
     report = Report()
@@ -331,6 +332,32 @@ def main():
             misses.append("settings give %s %s" % (name, settings.get(name)))
     report.item("macro orientation", misses, "north row %s, south row %s, tag macros upright in two groups of eight"
                 % (" ".join(components[n]["orient"] for _, n in data[:4]), " ".join(components[n]["orient"] for _, n in data[4:])))
+
+    # MACROS AGAINST THE BASE
+    if args.base_def:
+        misses = []
+        base = read_def(args.base_def)
+        base_macros = {n: c for n, c in base["components"].items() if c["master"] in (data_master, tag_master)}
+        macros = {n: c for n, c in components.items() if c["master"] in (data_master, tag_master)}
+        if not base_macros:
+            misses.append("the base layout holds no macro")
+        if base["units"] != units:
+            misses.append("the base layout has %g units per micron, this one %g" % (base["units"], units))
+        for name in sorted(set(base_macros) | set(macros)):
+            if name not in macros:
+                misses.append("%s of the base is missing" % name)
+            elif name not in base_macros:
+                misses.append("%s is not in the base" % name)
+            else:
+                was, now = base_macros[name], macros[name]
+                if now["master"] != was["master"]:
+                    misses.append("%s is a %s, the base has %s" % (name, now["master"], was["master"]))
+                if (now["x"], now["y"]) != (was["x"], was["y"]):
+                    misses.append("%s is at (%s, %s), the base has (%s, %s)" % (name, now["x"], now["y"], was["x"], was["y"]))
+                if now["orient"] != was["orient"]:
+                    misses.append("%s is %s, the base has %s" % (name, now["orient"], was["orient"]))
+        report.item("macros against the base", misses, "%d macros at the origins and orientations of %s"
+                    % (len(macros), args.base_def))
 
     # KEEP-OUTS
     misses = []

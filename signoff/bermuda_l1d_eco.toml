@@ -95,8 +95,9 @@ reason = "register port reset asserts asynchronously and is synchronized in rp_c
 workload = "test=workload"
 
 # FROZEN BASE
-# The ECO starts from the routed base revision. The macros are held by the floorplan check instead,
-# since a placement entry here would forbid every cell that the ECO moves.
+# The ECO starts from the routed base revision. The macros are not kept here, since a placement
+# entry would forbid every cell that the ECO moves. The project's floorplan check compares each
+# macro's origin and orientation with this start instead.
 
 [frozen]
 start = "build/flow/final.def"
