@@ -346,7 +346,7 @@ but it changes how the change is built. Its hazards, and the test or run that co
      - Spare groups by logic density (``doc/plan.rst``), grant gates mapped first, the next state
        folded so that a contest passes two gates after the tree.
      - the stepping's routed timing (``make metal-flow``, ``runs/metal_a.rst``)
-     - open: setup -104.4 ps at SS on the grants into the macros' addresses.
+     - open: setup at SS on the grants into the macros' enables and addresses (README).
    * - M2
      - medium
      - A spare scan flop has no reset, so ``port1_first`` must clear through its D.
@@ -360,8 +360,8 @@ but it changes how the change is built. Its hazards, and the test or run that co
      - The chain's length and sense are read from the stepping's netlist, and the flush must find
        the priority flop in a chain.
      - ``make metal-scan-flush`` (``--in-chain``)
-     - shown: ``spare_65_flop0`` joins chain 7 (1,038 flops, no longer inverting), and all 16
-       chains flush on layout H.
+     - shown: ``spare_76_flop0`` joins chain 7 (1,038 flops, no longer inverting), and all 16
+       chains flush on layout I.
    * - M4
      - low
      - An input of a taken spare left off its tie would float.
@@ -374,13 +374,13 @@ but it changes how the change is built. Its hazards, and the test or run that co
      - Hold on the new scan link cannot take a new buffer.
      - Spare buffers go into the link until hold at FF keeps 15 ps.
      - the stage's link check
-     - shown: +79.7 ps at FF with no buffer.
+     - shown: +64.3 ps at FF with no buffer on layout I.
    * - M6
      - low
      - One tie cell holds a whole group's inputs low.
      - 45 pins a tie cell, each within a few microns.
      - the sign-off's electrical check
-     - shown on layout H's base sign-off.
+     - shown on layout I's base sign-off.
    * - M7
      - medium
      - A cell moved, resized or added would need new base layers.

@@ -79,22 +79,22 @@ both        10 ns in ``shift`` scan shift, with ``scan_en`` and ``test_mode`` at
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold, with
 35 ps setup and 8 ps hold uncertainty and 5% derates (``constraints/func.sdc``). Each clock has
-its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (45.0 to 72.7 ps
-at SS and 35.1 to 47.6 ps at FF on layout H, ``make clock-report``).
+its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (42.2 to 65.3 ps
+at SS and 23.0 to 51.1 ps at FF on layout I, ``make clock-report``).
 
 The insertion delay from the clock port is in each Liberty model as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk`` and ``rp_clk``, and the top takes it from there. The
-figures below are from the views of layout H, committed with release 1.4. The Liberty figures are rising, at
-0 ps transition on the clock pin. The reference is the register that the view constraints count
-from, early and late with derates. The plain SDC files count their port delays from it, and the
-logs of ``make views`` print it.
+figures below are from the views of layout I, committed with release 1.5. The Liberty figures
+are rising, at 0 ps transition on the clock pin. The reference is the register that the view
+constraints count from, early and late with derates. The plain SDC files count their port delays
+from it, and the logs of ``make views`` print it.
 
 ====== ============= ================= ================= ================ ================
 corner supply, temp. ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
 ====== ============= ================= ================= ================ ================
-SS     0.63 V, 100 C 217.8 / 327.2 ps  298.6 / 349.9 ps  46.3 / 49.8 ps   53.5 / 63.6 ps
-TT     0.70 V, 25 C  162.8 / 247.6 ps  209.5 / 248.1 ps  34.9 / 37.7 ps   39.3 / 46.3 ps
-FF     0.77 V, 0 C   129.9 / 203.3 ps  166.6 / 194.8 ps  28.4 / 30.8 ps   31.7 / 37.1 ps
+SS     0.63 V, 100 C 222.8 / 339.5 ps  286.1 / 334.9 ps  41.5 / 45.9 ps   50.4 / 60.7 ps
+TT     0.70 V, 25 C  160.0 / 259.6 ps  201.3 / 236.5 ps  31.4 / 34.9 ps   36.9 / 44.2 ps
+FF     0.77 V, 0 C   124.9 / 215.1 ps  172.0 / 203.6 ps  25.7 / 28.8 ps   29.8 / 35.3 ps
 ====== ============= ================= ================= ================ ================
 
 Port budgets
@@ -147,11 +147,11 @@ columns and chain 15 the 80 ``rp_clk`` flops of the register port. They are stit
 after global placement, and the ``clk`` chains are cut again after the clock tree so that a link
 stays on one leaf of the tree wherever it can. The macros are not in the chains. The scan flops
 (``SDFH*``) have only a QN output, so a chain with an odd number of flops inverts. The table
-gives the chains of layout H, which has layout G's, from the ``scan chain`` lines of
-``build/flow/logs/12_cts.log`` (chain 15 from ``10_scan_stitch.log``). Traced through the netlist
-from ``scan_in`` to ``scan_out``, the chains have the same lengths and sense. Their links hold
-buffers, and a few also pass through inverter pairs that timing repair put on a flop's output, so
-no link inverts. The test program takes lengths and sense from the netlist of the revision.
+gives the chains of layout I, which are those of layouts G and H, from the ``scan chain`` lines
+of ``build/flow/logs/12_cts.log`` (chain 15 from ``10_scan_stitch.log``). Traced through the
+netlist from ``scan_in`` to ``scan_out``, the chains have the same lengths and sense. Their links
+hold buffers, and a few also pass through inverter pairs that timing repair put on a flop's output,
+so no link inverts. The test program takes lengths and sense from the netlist of the revision.
 
 ========= ===== =======
 chains    flops inverts
@@ -189,10 +189,9 @@ for its first line), the same outline, pins, macros, clock tree and base layers,
 and a spare flop rewired in metal and their wires on M2 to M7. The top sees the ECO revision's
 function and port behaviour, and its own timing models
 (``views/bermuda_l1d_eco_metal_{SS,TT,FF}.lib``). The spare flop that becomes ``port1_first``
-joins one of chains 0 to 14 (chain 7 on layout H, then 1,038 flops and not inverting), whose
-length and sense must be read from the stepping's netlist.
-The stepping misses setup by 104 ps at SS, so it is not signed off and its timing models must not
-be used for the top's closure (README).
+joins one of chains 0 to 14 (chain 7 on layout I, then 1,038 flops and not inverting), whose
+length and sense must be read from the stepping's netlist. The stepping misses setup at SS, so it
+is not signed off and its timing models must not be used for the top's closure (README).
 
 The 900 MHz grade
 =================
@@ -208,15 +207,15 @@ What differs for the top:
 - ``clk`` at 1111 ps. The core port budgets keep their share of the period: load 501 ps in and
   558 ps out, store and L2 445 ps, TLB 397 ps, scan chains 0 to 14 334 ps; ``rp_clk``, the
   register port's 2.0 ns and shift are unchanged (``doc/plan.rst``, The 900 MHz grade).
-- The clock insertion delay. From the grade's views on layout H, committed with release 1.4
+- The clock insertion delay. From the grade's views on layout I, committed with release 1.5
   (rising, 0 ps transition):
 
   ====== ================= ================= ================ ================
   corner ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
   ====== ================= ================= ================ ================
-  SS     192.9 / 329.4 ps  269.6 / 321.5 ps  41.3 / 45.4 ps   49.3 / 59.5 ps
-  TT     142.4 / 246.6 ps  199.2 / 235.3 ps  31.4 / 34.3 ps   36.3 / 43.4 ps
-  FF     113.5 / 203.0 ps  169.6 / 198.5 ps  25.7 / 28.1 ps   29.4 / 34.8 ps
+  SS     200.9 / 331.2 ps  282.9 / 339.5 ps  45.7 / 49.1 ps   53.0 / 63.0 ps
+  TT     150.7 / 250.5 ps  202.7 / 241.1 ps  34.4 / 37.0 ps   38.8 / 45.8 ps
+  FF     119.1 / 205.4 ps  167.1 / 197.4 ps  27.9 / 30.2 ps   31.2 / 36.5 ps
   ====== ================= ================= ================ ================
 
 - The macros are clocked 88 ps ahead of their driving flops, and the static drop allows for 6.36
@@ -252,9 +251,9 @@ register's clock pin, whose latency differs by corner. They keep the block's cro
 exceptions by internal pin name, for timing the block flat inside the top. Shift timing at the
 top needs the netlist, SPEF and shift SDC, since the Liberty models are ``func`` only.
 
-The views committed with release 1.4 are the views of layout H, written from
-``build/flow/final.odb`` on the outline above. Layout H has the pins and LEF of layout G, which has
-those of layout F; only the timing models differ.
+The views committed with release 1.5 are the views of layout I, written from
+``build/flow/final.odb`` on the outline above. Layout I has the pins and LEF of layouts D to H,
+and only the timing models differ.
 
 Estimates
 =========

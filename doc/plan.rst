@@ -741,16 +741,19 @@ hold path through each buffer at FF, which is the corner that binds every one of
 taken as the hold check takes it: the late clock arrival at the capture register less the early
 arrival at the launch register (for a port, the port's reference register) and the
 reconvergence credit. Spare cells are never counted. The figures for layout G come from the clean
-``make signoff`` on commit 623e11f (release 1.3), those for layout H from the release 1.4 build.
+``make signoff`` on commit 623e11f (release 1.3), those for layout H from the release 1.4 build,
+and those for layout I from the build of the mended store pipe (release 1.5).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 12 12 12 12 12 12
+   :widths: 22 10 8 10 8 10 8 10 8
 
    * - hold buffers (mean skew)
      - layout G
      - ps
      - layout H
+     - ps
+     - layout I
      - ps
      - grade, H
      - ps
@@ -759,6 +762,8 @@ reconvergence credit. Spare cells are never counted. The figures for layout G co
      - 33.3
      - 2,424
      - 15.1
+     - 2,765
+     - 43.7
      - 1,596
      - 19.6
    * - output ports
@@ -766,6 +771,8 @@ reconvergence credit. Spare cells are never counted. The figures for layout G co
      -
      - 1,148
      - 40.3
+     - 0
+     -
      - 421
      - 26.9
    * - register to register
@@ -773,6 +780,8 @@ reconvergence credit. Spare cells are never counted. The figures for layout G co
      - 38.0
      - 609
      - 30.0
+     - 327
+     - 28.6
      - 249
      - 31.3
    * - U stage into the macros
@@ -781,12 +790,16 @@ reconvergence credit. Spare cells are never counted. The figures for layout G co
      - 1
      - -12.1
      - 1
+     - -23.2
+     - 1
      - -34.8
    * - functional paths
      - 2,785
      - 33.8
      - 4,182
      - 24.2
+     - 3,093
+     - 42.1
      - 2,267
      - 22.2
    * - scan links
@@ -794,13 +807,15 @@ reconvergence credit. Spare cells are never counted. The figures for layout G co
      -
      - 628
      -
+     - 599
+     -
      - 682
      -
 
 No buffer sits on the M stage, because the macros' clock-to-output covers their hold, and the
-macro clock lead calls for none: the few on the U stage lie on tag macro write enables, whose path
-from the arbiter's register is a few cells long against the macro's 50 ps hold time (typical-only
-view, an estimate), and their skew is below zero.
+macro clock lead calls for none: the few on the U stage lie on macro write enables (on layout I,
+way 2's data macro), whose path from the arbiter's register is a few cells long against the
+macro's 50 ps hold time (typical-only view, an estimate), and their skew is below zero.
 
 Most hold buffers sit on port paths. Nearly every input reaches its register through its port
 buffer alone, a data path of about 20 ps, and the constraints give each port a minimum delay of
@@ -818,9 +833,11 @@ after the FF mean on the global routes and 15.5 ps after it on the extracted wir
 were repaired against minimum delays lowered by that much, which the sign-off's own choice of
 register calls for. The outputs are repaired against the late register itself, which asks more
 of them than the sign-off does: that is the main cause of the 1,148 output buffers, and of the
-higher count on layout H. The register-to-register buffers are on short moves between registers:
-the load pipes' fields from stage to stage, the micro-DTLB page into ``m_ppn`` and the store queue
-into the merge register.
+higher count on layout H. On layout I the register arrives before the FF mean, by 4.4 ps on the
+global routes and 11.0 ps on the extracted wires, so the inputs keep their minimum delay of 0 ps,
+as on layout G, and no output has a hold buffer. The register-to-register buffers are on short
+moves between registers: the load pipes' fields from stage to stage, the micro-DTLB page into
+``m_ppn`` and the store queue into the merge register.
 
 
 Resets and tag sweep
