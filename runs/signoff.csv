@@ -3,69 +3,69 @@ bermuda_l1d,bench_cycles,11023
 bermuda_l1d,bench_fill_rate,0.2487
 bermuda_l1d,bench_load_rate,2
 bermuda_l1d,bench_store_rate,0.5
-bermuda_l1d,cell_area_um2,11610.9
+bermuda_l1d,cell_area_um2,11409.8
 bermuda_l1d,core_area_um2,37485.6
 bermuda_l1d,die_area_um2,39258.2
 bermuda_l1d,excepted_endpoints,292
 bermuda_l1d,exceptions,28
-bermuda_l1d,hold_slack_ns,0.012945
+bermuda_l1d,hold_slack_ns,0.014859
 bermuda_l1d,max_delays_ns,16.176
 bermuda_l1d,period_ns,1.176
-bermuda_l1d,power_mw,130.044
-bermuda_l1d,setup_slack_ns,0.032124
-bermuda_l1d,synth_cells,52640
+bermuda_l1d,power_mw,129.989
+bermuda_l1d,setup_slack_ns,0.024881
+bermuda_l1d,synth_cells,52447
 bermuda_l1d,timed_endpoints,67374
-bermuda_l1d,wire_length_um,815174
+bermuda_l1d,wire_length_um,809265
 bermuda_l1d_900,bench_cycles,11023
 bermuda_l1d_900,bench_fill_rate,0.2487
 bermuda_l1d_900,bench_load_rate,2
 bermuda_l1d_900,bench_store_rate,0.5
-bermuda_l1d_900,cell_area_um2,11395.2
+bermuda_l1d_900,cell_area_um2,11467.7
 bermuda_l1d_900,core_area_um2,37485.6
 bermuda_l1d_900,die_area_um2,39258.2
 bermuda_l1d_900,excepted_endpoints,292
 bermuda_l1d_900,exceptions,28
-bermuda_l1d_900,hold_slack_ns,0.012968
+bermuda_l1d_900,hold_slack_ns,0.013352
 bermuda_l1d_900,max_delays_ns,17.287
 bermuda_l1d_900,period_ns,1.111
-bermuda_l1d_900,power_mw,137.533
-bermuda_l1d_900,setup_slack_ns,0.033247
-bermuda_l1d_900,synth_cells,53330
+bermuda_l1d_900,power_mw,137.286
+bermuda_l1d_900,setup_slack_ns,0.047397
+bermuda_l1d_900,synth_cells,52803
 bermuda_l1d_900,timed_endpoints,67374
-bermuda_l1d_900,wire_length_um,809072
+bermuda_l1d_900,wire_length_um,809645
 bermuda_l1d_eco,bench_conflict_share,0.4938
 bermuda_l1d_eco,bench_cycles,10768
 bermuda_l1d_eco,bench_fill_rate,0.25
 bermuda_l1d_eco,bench_load_rate,2
 bermuda_l1d_eco,bench_store_rate,0.5
-bermuda_l1d_eco,cell_area_um2,11613.8
+bermuda_l1d_eco,cell_area_um2,11413.5
 bermuda_l1d_eco,core_area_um2,37485.6
 bermuda_l1d_eco,die_area_um2,39258.2
 bermuda_l1d_eco,excepted_endpoints,292
 bermuda_l1d_eco,exceptions,28
-bermuda_l1d_eco,hold_slack_ns,0.012935
+bermuda_l1d_eco,hold_slack_ns,0.014859
 bermuda_l1d_eco,max_delays_ns,16.176
 bermuda_l1d_eco,period_ns,1.176
-bermuda_l1d_eco,power_mw,130.158
-bermuda_l1d_eco,setup_slack_ns,0.018728
-bermuda_l1d_eco,synth_cells,52847
+bermuda_l1d_eco,power_mw,130.096
+bermuda_l1d_eco,setup_slack_ns,0.024233
+bermuda_l1d_eco,synth_cells,52542
 bermuda_l1d_eco,timed_endpoints,67378
-bermuda_l1d_eco,wire_length_um,815600
+bermuda_l1d_eco,wire_length_um,809546
 bermuda_l1d_eco_metal,bench_conflict_share,0.4938
 bermuda_l1d_eco_metal,bench_cycles,10768
 bermuda_l1d_eco_metal,bench_fill_rate,0.25
 bermuda_l1d_eco_metal,bench_load_rate,2
 bermuda_l1d_eco_metal,bench_store_rate,0.5
-bermuda_l1d_eco_metal,cell_area_um2,11610.9
+bermuda_l1d_eco_metal,cell_area_um2,11409.8
 bermuda_l1d_eco_metal,core_area_um2,37485.6
 bermuda_l1d_eco_metal,die_area_um2,39258.2
 bermuda_l1d_eco_metal,excepted_endpoints,292
 bermuda_l1d_eco_metal,exceptions,28
-bermuda_l1d_eco_metal,hold_slack_ns,0.012938
+bermuda_l1d_eco_metal,hold_slack_ns,0.014859
 bermuda_l1d_eco_metal,max_delays_ns,16.176
 bermuda_l1d_eco_metal,period_ns,1.176
-bermuda_l1d_eco_metal,power_mw,130.161
-bermuda_l1d_eco_metal,setup_slack_ns,-0.075135
-bermuda_l1d_eco_metal,synth_cells,52847
+bermuda_l1d_eco_metal,power_mw,130.096
+bermuda_l1d_eco_metal,setup_slack_ns,-0.032767
+bermuda_l1d_eco_metal,synth_cells,52542
 bermuda_l1d_eco_metal,timed_endpoints,67378
-bermuda_l1d_eco_metal,wire_length_um,816642
+bermuda_l1d_eco_metal,wire_length_um,809755
