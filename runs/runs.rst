@@ -53,6 +53,12 @@ typical-only timing views are estimates.
 43  metal, next state folded     GDS [g]       -104.4   -7454 +15.1 [p]    0/0      0 [h]     best
 44  metal, spares nearer drivers global route  -148.2   n/a   n/a          0/0      n/a       rejected
 45  metal stepping, sign-off     GDS           -75.1    -3055 +12.9        0/0      0         open
+46  layout I, mended store pipe  GDS           +24.9    0     +14.9        1/0/0/0  0         11,410 [e]
+47  ECO on layout I, sign-off    GDS           +24.2    0     +14.9        0/0      0         63.6%
+48  900 MHz grade on layout I    GDS           +47.4    0     +13.4        0/0/0/0  0         11,468 [e]
+49  metal stepping on layout I   GDS           -32.8    -61   +14.9        0/0      0         open
+50  M5 straps from 1.62 um       GDS [g]       +34.0    0     +15.2 [p]    0/0/0/0  0 [h]     not taken
+51  ECO on run 50                GDS [g]       +3.9     0     +15.2 [p]    0/0      0 [h]     194 points
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -77,7 +83,10 @@ the ECO on layout H's trial (run 34) and on layout H (``metal_a.rst``, m2 to m5)
 of the stepping's two global-route updates, and WNS the worst of its extracted wires at SS. From
 run 35 on, overflow counts the third global route of the stage (after the macro clock cells)
 where there is one. [r] 1 track at the stage's first route and both updates, 0 at the routed
-hold repair's two. Run 45's WNS and TNS are the sign-off's.
+hold repair's two. Run 45's WNS and TNS are the sign-off's. Runs 46 to 49 are the sign-offs of
+layout I, the mended store pipe, and runs 50 and 51 a change judged on it (``closure_i.rst``);
+the overflow of runs 46 and 50 is that of the first route, the update after repair, the update
+after the macro clock cells and the routed hold repair's two updates.
 
 Records
 -------
@@ -104,4 +113,7 @@ Records
   runs of release 1.4.
 - ``metal_a.rst``: runs 40 to 44, the metal-only stepping of the ECO on layout G's clusters and
   layout H's groups (m1 to m5).
+- ``closure_i.rst``: runs 46 to 51, the mended store pipe laid out again at every level, the
+  base's first-route overflow, the sign-off of all four levels on layout I, and the M5 straps
+  that cleared the overflow but broke the ECO's patch search.
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
