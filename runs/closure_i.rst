@@ -158,6 +158,7 @@ check looks through buffers and inverters. On layout I an inverter stands betwee
 chain 9. The chains are cut again after the clock tree, and the routed design of every level
 passes the check. In a scratch build, a test that steps back through buffers and inverters moved
 the flop off the chain end and the placed check passed, but the placed design, the clock tree and
-everything after them differed from layout I, which was signed off by then. The fix therefore
+everything after them differed from layout I, which was signed off by then. That build's
+global-route stage ended with no overflow, and it was stopped there. The fix therefore
 waits for the next layout, and the placed check's miss is listed in ``signoff/pending``
 (``check_floorplan_placed``), which CI reads.
