@@ -54,15 +54,9 @@ Run 46: one track at the pin edge of way 5
 
 On layout H's flow the mended netlist routes with no router violation, but its first global route
 ends 1 track over the adjusted capacity on M6 at one gcell edge on the pin edge of way 5 (x 63.84
-to 64.41, y 72.39 to 72.96 um, capacity 5 and usage 6, with free tracks), and the router stops
-after round 12 of 50 with it:
-
-::
-
-   [INFO GRT-0102] Start extra iteration 12/50
-   [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
-
-The update after repair, the update after the macro clock cells and the routed hold repair's two
+to 64.41, y 72.39 to 72.96 um, capacity 5 and usage 6, with free tracks). The router's log shows
+the extra rounds falling to 1 track by round 9 and stopping after round 12 of 50 with that track
+left. The update after repair, the update after the macro clock cells and the routed hold repair's two
 updates have none. Giving the router its 50 rounds explicitly (``-congestion_iterations 50``,
 which turns its early end off) left the routed database byte for byte the same, so the flow was
 not changed. The gcell row holds the data macros' M6 supply strap pair at y 72.36 and 72.74 um.
