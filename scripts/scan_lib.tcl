@@ -57,8 +57,17 @@ proc scan_flops {stitched} {
 
 # A synchronizer's first stage samples an asynchronous port or a register of another clock. It
 # must not end a chain, where it would drive a scan output.
+# The D driver is followed back through buffers and inverters (and the delay and clock
+# buffer kinds), as scripts/check_floorplan.py does.
 proc first_stage {inst} {
   set driver [driver_of [[$inst findITerm D] getNet]]
+  while {[lindex $driver 0] eq "pin"} {
+    set source [[lindex $driver 1] getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$source getMaster] getName]]} break
+    set input [$source findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set driver [driver_of [$input getNet]]
+  }
   if {[lindex $driver 0] eq "port"} {
     return [expr {[lindex $driver 1] in $::async_inputs}]
   }
