@@ -73,7 +73,7 @@ FINAL_DEF := $(FLOW_DIR)/final.def
 OWN_CHECKS := check-floorplan-final slvt-share-final scan-flush-final macro-pins grt-overflow clock-report \
               worst-paths reset-xsim reset-xsim-netlist reset-xsim-final
 ECO_FINAL_DEF := $(ECO_FLOW_DIR)/final.def
-ECO_OWN_CHECKS := eco-floorplan eco-floorplan-fault eco-slvt-share eco-scan-flush eco-macro-pins eco-check eco-reset-xsim \
+ECO_OWN_CHECKS := eco-floorplan eco-floorplan-fault eco-slvt-share eco-scan-flush eco-macro-pins eco-edits-fault eco-check eco-reset-xsim \
                   eco-reset-xsim-netlist eco-grt-overflow
 
 .PHONY: signoff-base signoff-eco eco-bench reset-xsim-final $(ECO_OWN_CHECKS)

@@ -71,11 +71,15 @@ define eco_stage
 	    $(PNR) -exit $(2) > $(ECO_FLOW_DIR)/logs/$(1).log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
-eco-edits: $(ECO_BASE_DIR)/final.odb
+# The search ends by simulating the base netlist with its edits against the ECO netlist, and stops
+# on any differing point.
+eco-edits: $(ECO_BASE_DIR)/final.odb eco-synth
 	@mkdir -p $(ECO_FLOW_DIR)/logs
-	$(ECO_FLOW_STAGE) --name edits --in eco/eco_patch.py $(ECO_BASE_DIR)/final.v --out $(ECO_FLOW_DIR)/eco_edits.tcl -- \
+	$(ECO_FLOW_STAGE) --name edits --in eco/eco_patch.py $(ECO_BASE_DIR)/final.v $(ECO_SYNTH_DIR)/bermuda_l1d.v \
+	  --out $(ECO_FLOW_DIR)/eco_edits.tcl -- \
 	  sh -c 'python3 eco/eco_patch.py --platform $(ECO_PLATFORM) --netlist $(ECO_BASE_DIR)/final.v \
-	    --out $(ECO_FLOW_DIR)/eco_edits.tcl > $(ECO_FLOW_DIR)/logs/edits.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/edits.log; exit 1; }'
+	    --reference $(ECO_SYNTH_DIR)/bermuda_l1d.v --out $(ECO_FLOW_DIR)/eco_edits.tcl \
+	    > $(ECO_FLOW_DIR)/logs/edits.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/edits.log; exit 1; }'
 
 eco-patch: eco-edits
 	$(call eco_stage,16_eco_patch,eco/eco_patch.tcl,scripts/scan_lib.tcl flow/macro_clock.tcl \
@@ -100,6 +104,17 @@ eco-check: eco-flow
 eco-check-fault: synth eco-synth
 	! python3 eco/eco_patch.py --platform $(ECO_PLATFORM) --check $(SYNTH_NETLIST) \
 	  --reference $(ECO_SYNTH_DIR)/bermuda_l1d.v --rounds 1
+
+# The search's own check must fail when one grant load of way 2 is left out of it.
+.PHONY: eco-edits-fault
+
+eco-edits-fault: eco-synth $(ECO_BASE_DIR)/final.odb
+	@mkdir -p $(ECO_FLOW_DIR)/logs
+	! python3 eco/eco_patch.py --platform $(ECO_PLATFORM) --netlist $(ECO_BASE_DIR)/final.v \
+	  --reference $(ECO_SYNTH_DIR)/bermuda_l1d.v --out $(ECO_FLOW_DIR)/eco_edits_fault.tcl --rounds 1 \
+	  --drop-move 2 > $(ECO_FLOW_DIR)/logs/edits_fault.log 2>&1
+	grep -q "^the edits do not make the base netlist the ECO netlist" $(ECO_FLOW_DIR)/logs/edits_fault.log
+	test ! -e $(ECO_FLOW_DIR)/eco_edits_fault.tcl
 
 # Overflow of the ECO's incremental routes, as in the base revision's check.
 .PHONY: eco-grt-overflow

@@ -371,6 +371,11 @@ if {$stage eq "patch"} {
     set hit0 [net_named [dict get $edit hit0]]
     set hit1 [net_named [dict get $edit hit1]]
     set points [lmap move [dict get $edit moves] { centre [inst_named [lindex $move 0]] }]
+    foreach entry [dict get $edit derived] {
+      foreach load [lindex $entry 2] {
+        lappend points [centre [inst_named [lindex $load 0]]]
+      }
+    }
     set point [mean_of $points]
     set polarities [lsort -unique [lmap move [dict get $edit moves] { lindex $move 2 }]]
     set outputs {}
@@ -401,6 +406,47 @@ if {$stage eq "patch"} {
       lassign $move inst pin polarity
       move_load $inst $pin [dict get $outputs $polarity]
     }
+
+    # DERIVED NETS
+    # A net that the repair derived from hit0, hit1 and ~busy outside hit0's family (eco/eco_patch.py)
+    # becomes sel ? c : N on its grant loads, sel = hit1 & port1_first, c by its kind.
+    set index 0
+    foreach entry [dict get $edit derived] {
+      lassign $entry name kind loads
+      set net [net_named $name]
+      set at [mean_of [lmap load $loads { centre [inst_named [lindex $load 0]] }]]
+      set out [add_net eco_way${way}_derived$index]
+      if {$kind in {0 busy_n busy} && ![info exists derived_yield]} {
+        set derived_yield [add_net eco_way${way}_derived_yield_n]
+        add_cell NAND2x1_ASAP7_75t_L eco_way${way}_derived_yield $point [list A $hit1 B $state Y $derived_yield]
+      }
+      switch -- $kind {
+        0 {
+          add_cell AND2x2_ASAP7_75t_L eco_way${way}_derived${index}_gate $at [list A $net B $derived_yield Y $out]
+        }
+        1 {
+          add_cell AO21x1_ASAP7_75t_L eco_way${way}_derived${index}_gate $at [list A1 $hit1 A2 $state B $net Y $out]
+        }
+        busy_n {
+          add_cell AO32x1_ASAP7_75t_L eco_way${way}_derived${index}_gate $at \
+            [list A1 $hit1 A2 $state A3 [net_named [dict get $edit busy_n]] B1 $net B2 $derived_yield Y $out]
+        }
+        busy {
+          set busy [add_net eco_way${way}_derived${index}_busy]
+          add_cell INVx1_ASAP7_75t_L eco_way${way}_derived${index}_busy_inv $at [list A [net_named [dict get $edit busy_n]] Y $busy]
+          add_cell AO32x1_ASAP7_75t_L eco_way${way}_derived${index}_gate $at \
+            [list A1 $hit1 A2 $state A3 $busy B1 $net B2 $derived_yield Y $out]
+        }
+        default {
+          error "way $way: derived net $name of unknown kind $kind"
+        }
+      }
+      foreach load $loads {
+        move_load [lindex $load 0] [lindex $load 1] $out
+      }
+      incr index
+    }
+    unset -nocomplain derived_yield
 
     # CONTESTED WAY
     if {[llength [dict get $edit hit0_true]]} {

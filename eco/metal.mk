@@ -21,11 +21,13 @@ define metal_stage
 	    { tail -20 $(METAL_FLOW_DIR)/logs/$(1).log; exit 1; }'
 endef
 
-metal-edits: $(ECO_BASE_DIR)/final.odb
+metal-edits: $(ECO_BASE_DIR)/final.odb eco-synth
 	@mkdir -p $(METAL_FLOW_DIR)/logs
-	$(METAL_FLOW_STAGE) --name edits --in eco/eco_patch.py $(ECO_BASE_DIR)/final.v --out $(METAL_FLOW_DIR)/eco_edits.tcl -- \
+	$(METAL_FLOW_STAGE) --name edits --in eco/eco_patch.py $(ECO_BASE_DIR)/final.v $(ECO_SYNTH_DIR)/bermuda_l1d.v \
+	  --out $(METAL_FLOW_DIR)/eco_edits.tcl -- \
 	  sh -c 'python3 eco/eco_patch.py --platform $(ECO_PLATFORM) --netlist $(ECO_BASE_DIR)/final.v \
-	    --out $(METAL_FLOW_DIR)/eco_edits.tcl > $(METAL_FLOW_DIR)/logs/edits.log 2>&1 || { tail -20 $(METAL_FLOW_DIR)/logs/edits.log; exit 1; }'
+	    --reference $(ECO_SYNTH_DIR)/bermuda_l1d.v --out $(METAL_FLOW_DIR)/eco_edits.tcl \
+	    > $(METAL_FLOW_DIR)/logs/edits.log 2>&1 || { tail -20 $(METAL_FLOW_DIR)/logs/edits.log; exit 1; }'
 
 metal-patch: metal-edits
 	$(call metal_stage,16_metal,eco/metal_patch.tcl,scripts/scan_lib.tcl flow/macro_clock.tcl \

@@ -205,6 +205,9 @@ source $flow_dir/eco_edits.tcl
 set way_points {}
 set load_points {}
 dict for {way edit} $eco_ways {
+  if {[llength [dict get $edit derived]]} {
+    error "way $way: the repair derived nets from hit0 outside its family ([lmap entry [dict get $edit derived] { lindex $entry 0 }]); the stepping maps hit0's family alone"
+  }
   set points [lmap move [dict get $edit moves] { centre [inst_named [lindex $move 0]] }]
   dict set way_points $way [mean_of $points]
   foreach polarity {+ -} {
