@@ -251,8 +251,8 @@ copy (``make eco-source``).
      - Each way's gates go at or next to the cells they replace; only the flop, the OR and
        the XOR sit beside the way select.
      - ``make eco-flow`` (``eco/eco_patch.tcl``)
-     - shown: each way's gates sit at the centroid of the loads they take over; 20 cells
-       added, 2 moved, 6 spare cells used.
+     - shown: each way's gates sit at the centroid of the loads they take over. On layout J,
+       24 cells added, none moved, 5 spare cells used.
    * - E3
      - medium
      - If ``busy`` covered only the data macros, a store's tag lookup meeting a same-way load
@@ -316,7 +316,7 @@ copy (``make eco-source``).
      - The ECO unlocks the neighbours within a few rows of each new cell and counts them in
        ``cells_moved`` (at most 300).
      - ``make eco-flow`` and the goal ``cells_moved`` of the ECO's sign-off
-     - shown in the flow: 2 cells moved.
+     - shown in the flow: no cell moved on layout J.
 
 The stalled-response case (``eco_stalled_response``), the priority after ``rp_rst_n`` alone
 (``eco_reset_rp``) and the first accepted loads after the core reset (``eco_reset_core``) pass
@@ -360,34 +360,34 @@ but it changes how the change is built. Its hazards, and the test or run that co
      - The chain's length and sense are read from the stepping's netlist, and the flush must find
        the priority flop in a chain.
      - ``make metal-scan-flush`` (``--in-chain``)
-     - shown: ``spare_76_flop0`` joins chain 7 (1,038 flops, no longer inverting), and all 16
-       chains flush on layout I.
+     - shown: ``spare_76_flop0`` joins chain 6 (1,038 flops, no longer inverting), and all 16
+       chains flush on layout J (``make signoff``, 10:07 UTC run).
    * - M4
      - low
      - An input of a taken spare left off its tie would float.
      - Only the pins that the change uses leave the tie; every gate of this change uses all its
        inputs.
      - the sign-off's structure check on the stepping, in ``make signoff``
-     - shown: the structure check passes on the stepping (7 of 7 items).
+     - shown: the structure check passes on the stepping (7 of 7 items) on layout J.
    * - M5
      - low
      - Hold on the new scan link cannot take a new buffer.
      - Spare buffers go into the link until hold at FF keeps 15 ps.
      - the stage's link check
-     - shown: +64.3 ps at FF with no buffer on layout I.
+     - shown: +65.7 ps at FF with no buffer on layout J (+67.3 ps on the extracted wires).
    * - M6
      - low
      - One tie cell holds a whole group's inputs low.
      - 45 pins a tie cell, each within a few microns.
      - the sign-off's electrical check
-     - shown on layout I's base sign-off.
+     - shown on layout J's base sign-off (electrical, 13 of 13 items).
    * - M7
      - medium
      - A cell moved, resized or added would need new base layers.
      - The stage compares every cell's master, place and orientation with the base's and stops
        on any change, and fill is not touched.
      - the stage itself, and ``[frozen] base_layers`` in the stepping's sign-off
-     - shown by the stage: 163,591 cells unchanged.
+     - shown by the stage: 163,681 cells unchanged on layout J.
    * - M8
      - low
      - The register that holds ``port1_first`` is a spare flop with another name.

@@ -116,18 +116,18 @@ change (``eco/metal_patch.tcl``, ``make metal-flow`` into ``build/eco_metal``).
 * The priority flop is the spare flop nearest the way select, already a sink of the tree. Its D,
   SI and SE leave the tie; it joins the ``clk`` chain whose link passes nearest it, and its QN,
   which is ``~port1_first``, drives both the grant gates and the next flop's SI. Hold on that link
-  is met with spare buffers if needed; on layout I none was (+64.3 ps at FF on the extracted
+  is met with spare buffers if needed; on layout J none was (+67.3 ps at FF on the extracted
   wires).
 * The touched nets lose their wires and are routed again as an update of the global routes, then
   by detailed routing. No cell is placed, and the stage fails if any cell was added, removed,
   moved or resized.
 
-On layout I the change takes 39 spare gates of five groups and one spare flop, routes 76 nets
+On layout J the change takes 40 spare gates of five groups and one spare flop, routes 78 nets
 again, and changes the wires of M2 to M7 and the vias V1 to V6 (``make metal-layers``). M1 keeps
 its shapes but takes new vias on the spares' pins, so the masks of M1 to M7 and V1 to V6 change,
-and those of V7, M8, V8 and M9 do not. The stepping misses setup at SS, worst on the grant paths
-into the data macros' enables and addresses, so it is not signed off (``runs/metal_a.rst``,
-README).
+and those of V7, M8, V8 and M9 do not. The stepping misses setup at SS, worst on way 5's grant
+paths into its tag macros' addresses and its data macro's enable, so it is not signed off
+(``runs/metal_a.rst``, README).
 
 ``signoff/bermuda_l1d_eco_metal.toml`` includes the base's locked limits, takes the ECO revision's
 patched netlist for equivalence, and freezes ``base_layers``, pins, pin order, outline, clock tree

@@ -79,12 +79,12 @@ both        10 ns in ``shift`` scan shift, with ``scan_en`` and ``test_mode`` at
 
 The block is timed at SS (0.63 V, 100 C) for setup and at SS and FF (0.77 V, 0 C) for hold, with
 35 ps setup and 8 ps hold uncertainty and 5% derates (``constraints/func.sdc``). Each clock has
-its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (42.2 to 65.3 ps
-at SS and 23.0 to 51.1 ps at FF on layout I, ``make clock-report``).
+its own tree, and the macro clock pins aim at 60 ps ahead of their driving flops (37.1 to 66.0 ps
+at SS and 19.0 to 47.4 ps at FF on layout J, ``make clock-report``).
 
 The insertion delay from the clock port is in each Liberty model as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of ``clk`` and ``rp_clk``, and the top takes it from there. The
-figures below are from the views of layout I, committed with release 1.5. The Liberty figures
+figures below are from the views of layout J, committed with release 1.6. The Liberty figures
 are rising, at 0 ps transition on the clock pin. The reference is the register that the view
 constraints count from, early and late with derates. The plain SDC files count their port delays
 from it, and the logs of ``make views`` print it.
@@ -92,9 +92,9 @@ from it, and the logs of ``make views`` print it.
 ====== ============= ================= ================= ================ ================
 corner supply, temp. ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
 ====== ============= ================= ================= ================ ================
-SS     0.63 V, 100 C 222.8 / 339.5 ps  286.1 / 334.9 ps  41.5 / 45.9 ps   50.4 / 60.7 ps
-TT     0.70 V, 25 C  160.0 / 259.6 ps  201.3 / 236.5 ps  31.4 / 34.9 ps   36.9 / 44.2 ps
-FF     0.77 V, 0 C   124.9 / 215.1 ps  172.0 / 203.6 ps  25.7 / 28.8 ps   29.8 / 35.3 ps
+SS     0.63 V, 100 C 212.2 / 330.1 ps  273.9 / 325.7 ps  46.0 / 49.6 ps   54.1 / 64.3 ps
+TT     0.70 V, 25 C  155.0 / 249.4 ps  203.5 / 239.9 ps  34.5 / 37.4 ps   39.4 / 46.5 ps
+FF     0.77 V, 0 C   122.4 / 203.8 ps  170.4 / 199.1 ps  27.9 / 30.5 ps   31.6 / 37.0 ps
 ====== ============= ================= ================= ================ ================
 
 Port budgets
@@ -147,7 +147,7 @@ columns and chain 15 the 80 ``rp_clk`` flops of the register port. They are stit
 after global placement, and the ``clk`` chains are cut again after the clock tree so that a link
 stays on one leaf of the tree wherever it can. The macros are not in the chains. The scan flops
 (``SDFH*``) have only a QN output, so a chain with an odd number of flops inverts. The table
-gives the chains of layout I, which are those of layouts G and H, from the ``scan chain`` lines
+gives the chains of layout J, which are those of layouts G to I, from the ``scan chain`` lines
 of ``build/flow/logs/12_cts.log`` (chain 15 from ``10_scan_stitch.log``). Traced through the
 netlist from ``scan_in`` to ``scan_out``, the chains have the same lengths and sense. Their links
 hold buffers, and a few also pass through inverter pairs that timing repair put on a flop's output,
@@ -189,7 +189,7 @@ for its first line), the same outline, pins, macros, clock tree and base layers,
 and a spare flop rewired in metal and their wires on M2 to M7. The top sees the ECO revision's
 function and port behaviour, and its own timing models
 (``views/bermuda_l1d_eco_metal_{SS,TT,FF}.lib``). The spare flop that becomes ``port1_first``
-joins one of chains 0 to 14 (chain 7 on layout I, then 1,038 flops and not inverting), whose
+joins one of chains 0 to 14 (chain 6 on layout J, then 1,038 flops and not inverting), whose
 length and sense must be read from the stepping's netlist. The stepping misses setup at SS, so it
 is not signed off and its timing models must not be used for the top's closure (README).
 
@@ -207,8 +207,9 @@ What differs for the top:
 - ``clk`` at 1111 ps. The core port budgets keep their share of the period: load 501 ps in and
   558 ps out, store and L2 445 ps, TLB 397 ps, scan chains 0 to 14 334 ps; ``rp_clk``, the
   register port's 2.0 ns and shift are unchanged (``doc/plan.rst``, The 900 MHz grade).
-- The clock insertion delay. From the grade's views on layout I, committed with release 1.5
-  (rising, 0 ps transition):
+- The clock insertion delay. From the views of layout J's grade, committed with release 1.6
+  (rising, 0 ps transition). Its layout repeats layout I's grade, since its stitch did not change,
+  and so do these figures:
 
   ====== ================= ================= ================ ================
   corner ``clk`` tree      ``clk`` reference ``rp_clk`` tree  ``rp_clk`` ref.
@@ -251,8 +252,8 @@ register's clock pin, whose latency differs by corner. They keep the block's cro
 exceptions by internal pin name, for timing the block flat inside the top. Shift timing at the
 top needs the netlist, SPEF and shift SDC, since the Liberty models are ``func`` only.
 
-The views committed with release 1.5 are the views of layout I, written from
-``build/flow/final.odb`` on the outline above. Layout I has the pins and LEF of layouts D to H,
+The views committed with release 1.6 are the views of layout J, written from
+``build/flow/final.odb`` on the outline above. Layout J has the pins and LEF of layouts D to I,
 and only the timing models differ.
 
 Estimates

@@ -742,7 +742,7 @@ taken as the hold check takes it: the late clock arrival at the capture register
 arrival at the launch register (for a port, the port's reference register) and the
 reconvergence credit. Spare cells are never counted. The figures for layout G come from the clean
 ``make signoff`` on commit 623e11f (release 1.3), those for layout H from the release 1.4 build,
-and those for layout I from the build of the mended store pipe (release 1.5).
+and those for layout J from the release 1.6 build.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +753,7 @@ and those for layout I from the build of the mended store pipe (release 1.5).
      - ps
      - layout H
      - ps
-     - layout I
+     - layout J
      - ps
      - grade, H
      - ps
@@ -762,8 +762,8 @@ and those for layout I from the build of the mended store pipe (release 1.5).
      - 33.3
      - 2,424
      - 15.1
-     - 2,765
-     - 43.7
+     - 3,253
+     - 36.1
      - 1,596
      - 19.6
    * - output ports
@@ -780,8 +780,8 @@ and those for layout I from the build of the mended store pipe (release 1.5).
      - 38.0
      - 609
      - 30.0
-     - 327
-     - 28.6
+     - 221
+     - 25.0
      - 249
      - 31.3
    * - U stage into the macros
@@ -789,8 +789,8 @@ and those for layout I from the build of the mended store pipe (release 1.5).
      - -6.8
      - 1
      - -12.1
-     - 1
-     - -23.2
+     - 29
+     - 5.3
      - 1
      - -34.8
    * - functional paths
@@ -798,8 +798,8 @@ and those for layout I from the build of the mended store pipe (release 1.5).
      - 33.8
      - 4,182
      - 24.2
-     - 3,093
-     - 42.1
+     - 3,503
+     - 35.2
      - 2,267
      - 22.2
    * - scan links
@@ -807,15 +807,17 @@ and those for layout I from the build of the mended store pipe (release 1.5).
      -
      - 628
      -
-     - 599
+     - 631
      -
      - 682
      -
 
 No buffer sits on the M stage, because the macros' clock-to-output covers their hold, and the
-macro clock lead calls for none: the few on the U stage lie on macro write enables (on layout I,
-way 2's data macro), whose path from the arbiter's register is a few cells long against the
-macro's 50 ps hold time (typical-only view, an estimate), and their skew is below zero.
+macro clock lead keeps the U stage nearly free of them. On layout J, 28 of the 29 there lie on the
+write data of way 5's data macro, whose clock leads its driving flops by only 19.0 ps at FF, and
+one on the write enable of ``g_way[2].u_tag.u_low``. Their paths from the arbiter's registers
+are a few cells long against the macro's 50 ps hold time (typical-only view, an estimate), and
+their skew is below 20 ps.
 
 Most hold buffers sit on port paths. Nearly every input reaches its register through its port
 buffer alone, a data path of about 20 ps, and the constraints give each port a minimum delay of
@@ -833,9 +835,10 @@ after the FF mean on the global routes and 15.5 ps after it on the extracted wir
 were repaired against minimum delays lowered by that much, which the sign-off's own choice of
 register calls for. The outputs are repaired against the late register itself, which asks more
 of them than the sign-off does: that is the main cause of the 1,148 output buffers, and of the
-higher count on layout H. On layout I the register arrives before the FF mean, by 4.4 ps on the
-global routes and 11.0 ps on the extracted wires, so the inputs keep their minimum delay of 0 ps,
-as on layout G, and no output has a hold buffer. The register-to-register buffers are on short
+higher count on layout H. On layout J the register arrives after the SS mean, by 7.5 ps on the
+global routes and 4.5 ps on the extracted wires, and within 2.1 ps of the FF mean on both. The
+inputs are therefore repaired against minimum delays of -7.5 and -4.5 ps and the outputs against
+0 and -1.2 ps, and no output has a hold buffer. The register-to-register buffers are on short
 moves between registers: the load pipes' fields from stage to stage, the micro-DTLB page into
 ``m_ppn`` and the store queue into the merge register.
 

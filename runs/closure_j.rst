@@ -75,3 +75,27 @@ stopped before its last stage and not taken. Run 55 is layout J: it meets the ov
 every global route and the placed floorplan check, at a lower setup margin in the flow than
 layout I (+6.3 against +17.3 ps) and with more functional hold buffers (3,503 against 3,093).
 The data macros' M5 straps stay at 0.54 um from the macro edge for both grades.
+
+Sign-off of layout J
+--------------------
+
+Every level was built again from commit 253e55d at 8 threads into an empty build folder (base
+flow 07:27 to 07:32 UTC, the ECO, the stepping and the grade by 07:50); the base flow repeated
+run 55 (setup +6.29 ps at SS, hold +15.25 ps at FF after the routed hold repair). Then ``make
+signoff RECORD=--record`` ran in a clean checkout of that commit whose build folder held that
+build, from 08:26 to 10:07 UTC, and wrote ``runs/signoff.csv``:
+
+======================== ============== ======== ========== ========== ======= =====================
+Level                    verdict        setup SS hold FF    hold TT    drop    own checks
+======================== ============== ======== ========== ========== ======= =====================
+bermuda_l1d              PASS (29)      +15.4    +14.5      +24.1      1.61%   all pass
+bermuda_l1d_eco          PASS (30)      +15.4    +14.5      +24.5      1.61%   all pass, 0 points
+bermuda_l1d_900          PASS (30)      +47.4    +13.4      +23.6      1.70%   all pass
+bermuda_l1d_eco_metal    OPEN (29)      -20.1    +14.5      +26.4      1.61%   all pass, 0 points
+======================== ============== ======== ========== ========== ======= =====================
+
+Times are in ps; the drop figures rest on the SRAMs' typical views and are estimates. The
+stepping's 15 failing endpoints (111.8 ps in all) are grant paths into way 5's macros through the
+spare gates ``spare_78_gate3`` and ``spare_76_gate11`` (row in ``signoff/pending``). The base then
+passed ``signoff run signoff/bermuda_l1d.toml --release`` on the same build with the new record
+(SIGNOFF PASS, 30 checks). ``--release`` was not run for the ECO revision and the grade.

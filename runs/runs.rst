@@ -59,6 +59,13 @@ typical-only timing views are estimates.
 49  metal stepping on layout I   GDS           -32.8    -61   +14.9        0/0      0         open
 50  M5 straps from 1.62 um       GDS [g]       +34.0    0     +15.2 [p]    0/0/0/0  0 [h]     not taken
 51  ECO on run 50                GDS [g]       +3.9     0     +15.2 [p]    0/0      0 [h]     194 points
+52  run 50 again                 GDS [g]       +34.0    0     +15.2 [p]    0/0/0/0  0 [h]     repeats 50
+53  ECO on run 52, new search    GDS [g]       +0.3     0     +15.2 [p]    1/0      0 [h]     0 points
+54  stitcher test, M5 at 1.62    hold rep. [g] +23.2    0     +15.2 [p]    2/4/2    n/a       not taken
+55  layout J, stitcher test      GDS           +15.4    0     +14.5        0/0/0/0  0         11,438 [e]
+56  ECO on layout J, sign-off    GDS           +15.4    0     +14.5        0/0      0         63.7%
+57  900 MHz grade on layout J    GDS           +47.4    0     +13.4        0/0/0/0  0         11,468 [e]
+58  metal stepping on layout J   GDS           -20.1    -112  +14.5        0/0      0         open
 === ============================ ============= ======== ===== ============ ======== ========= ==============
 
 [a] By the synthesis tool's own estimate of the layout at 1176 ps, with 5 ps (run 1) and 4 ps
@@ -86,7 +93,10 @@ where there is one. [r] 1 track at the stage's first route and both updates, 0 a
 hold repair's two. Run 45's WNS and TNS are the sign-off's. Runs 46 to 49 are the sign-offs of
 layout I, the mended store pipe, and runs 50 and 51 a change judged on it (``closure_i.rst``);
 the overflow of runs 46 and 50 is that of the first route, the update after repair, the update
-after the macro clock cells and the routed hold repair's two updates.
+after the macro clock cells and the routed hold repair's two updates. [s] Runs 52 to 54 are
+changes judged for layout J and runs 55 to 58 the sign-offs of layout J (``closure_j.rst``); run
+53 was built at 4 threads. Run 54 was stopped before its last stage; its overflow is that of the
+global-route stage's three routes, and its routed hold repair's two updates had none.
 
 Records
 -------
@@ -116,4 +126,7 @@ Records
 - ``closure_i.rst``: runs 46 to 51, the mended store pipe laid out again at every level, the
   base's first-route overflow, the sign-off of all four levels on layout I, and the M5 straps
   that cleared the overflow but broke the ECO's patch search.
+- ``closure_j.rst``: runs 52 to 58, the stitcher's synchronizer test, the ECO search's derived
+  nets and its check against the ECO netlist, the overflow, and the sign-off of all four levels
+  on layout J.
 - ``signoff.csv``: the figures that the sign-off command recorded, for both revisions.
