@@ -98,4 +98,6 @@ Times are in ps; the drop figures rest on the SRAMs' typical views and are estim
 stepping's 15 failing endpoints (111.8 ps in all) are grant paths into way 5's macros through the
 spare gates ``spare_78_gate3`` and ``spare_76_gate11`` (row in ``signoff/pending``). The base then
 passed ``signoff run signoff/bermuda_l1d.toml --release`` on the same build with the new record
-(SIGNOFF PASS, 30 checks). ``--release`` was not run for the ECO revision and the grade.
+(SIGNOFF PASS, 30 checks), and the ECO revision passed ``signoff run
+signoff/bermuda_l1d_eco.toml --release`` (SIGNOFF PASS, 31 checks, 14:12 to 14:37 UTC).
+``--release`` was not run for the grade.
