@@ -100,4 +100,9 @@ spare gates ``spare_78_gate3`` and ``spare_76_gate11`` (row in ``signoff/pending
 passed ``signoff run signoff/bermuda_l1d.toml --release`` on the same build with the new record
 (SIGNOFF PASS, 30 checks), and the ECO revision passed ``signoff run
 signoff/bermuda_l1d_eco.toml --release`` (SIGNOFF PASS, 31 checks, 14:12 to 14:37 UTC).
-``--release`` was not run for the grade.
+The grade passed ``signoff run signoff/bermuda_l1d_900.toml --release`` (SIGNOFF PASS, 31 checks,
+``record`` among them; setup +47.4 ps at SS, hold +13.4 ps, 2026-12-22 16:16 to 16:44 UTC) on a
+rebuild from commit 6848922 (documents and the record changed after 253e55d) at 8 threads in an
+empty build folder (``make finish``, ``make g900-finish``, ``make eco-flow``, ``make metal-flow``
+and ``make views`` for each level). The LEF and Liberty views of all four levels from that
+rebuild are byte for byte the committed ones.
